@@ -199,32 +199,34 @@ the source.
 The outline is set for 52% utilization of the routed tile, not the
 synthesized one, because scan flops, the clock tree and the repair and hold
 buffers add 8 to 24% to the synthesized area (SDFHx1 is 25% larger than
-DFFHQNx1). The first synthesis and a trial route gave the outline.
+DFFHQNx1). The first full pass, on a 64.8 x 65.34 um trial outline, routed
+1,986 um2 of cells and taps at 49.8%, and the outline is derived from that
+area.
 
 ========================  ==============================================
 Item                      Derivation
 ========================  ==============================================
 synthesized area          10,313 cells, 1,653 um2 (2,719 flops)
-scan swap and taps        2,719 x 0.073 um2 + 20 um2 = 218 um2
-growth to routing         8% assumed, since timing was met with margin
-                          (trial routes grew 6.5 to 9%)
-routed area               (1,653 + 218) x 1.08 = 2,020 um2
-core area                 2,020 / 0.52 = 3,885 um2, taken as 146 sites
-                          (63.072 um) by 234 rows (63.18 um) = 3,985 um2
-die                       64.8 x 65.34 um, with 0.864 um and 1.08 um
-                          margins for the edge rows and pins
-column and row pitch      64.8 + 12 = 76.8 um and 65.34 + 12 = 77.34 um
-                          at the widest channels
-array                     2 x 64.8 + 12 = 141.6 um wide,
-                          4 x 65.34 + 3 x 12 = 297.4 um high
-M7 strap pitch            76.8 / 4 = 19.2 um
+routed area, first pass   1,986 um2 of cells and taps
+core area                 1,986 / 0.52 = 3,819 um2, with the 234 rows
+                          (63.18 um) of the trial kept, so 60.45 um wide,
+                          taken as 1,118 sites (60.372 um) = 3,814 um2
+die                       62.1 x 65.34 um = 4,058 um2, with 0.864 um and
+                          1.08 um margins for the edge rows and pins
+column pitch              the largest multiple of 0.768 um (four M7
+                          pitches and the M5 pitch) up to 62.1 + 12 um,
+                          73.728 um, so the channel is 11.628 um
+row pitch                 the largest whole number of rows up to
+                          65.34 + 12 um, 77.22 um, so the channel is 11.88 um
+array                     62.1 + 73.728 = 135.83 um wide,
+                          65.34 + 3 x 77.22 = 297.0 um high
+M7 strap pitch            73.728 / 8 = 9.216 um
 ========================  ==============================================
 
-The routed tile came out at 49.8%, because the clock tree and repair added
-only 3.2% to the placed area (runs/qdec_tile_route.rst). The outline was kept,
-since the top's floorplan and grid are drawn from it. The tile height is a
-whole number of rows and its width a whole number of sites, and the column
-pitch is a multiple of four M7 pitches, so that every tile sees the same M7
+The tile routed on this outline at 1,982.2 um2, 52.0% of the core
+(runs/qdec_tile_outline.rst). The tile height is a whole number of rows and
+its width a whole number of sites, and an eighth of the column pitch is a
+whole number of M7 tracks (144), so that every tile sees the same M7
 landings.
 
 Top
@@ -273,14 +275,14 @@ total                                          2.4%                   3.0%
   The M6 straps are the tile's supply pins. The strap pitch comes from the
   tile's 1.0% and leaves most M5 and M6 tracks to the broadcast bus, which
   fans out over the whole tile on those layers.
-- Top. M7 vertical straps at 19.2 um, which divides the 76.8 um column pitch,
+- Top. M7 vertical straps at 9.216 um, which divides the 73.728 um column pitch,
   so every tile sees the same M7 landings on its M6 straps. The tile's own
   analysis is fed at those landings, not along its whole M6 pins.
 - M8 horizontal and M9 vertical straps are wide and carry power only. The
   bumps form a 50 um checkerboard of VDD and VSS from the die's lower-left
   corner, and each bump feeds the M9 straps under it.
 
-The tile pitch (76.8 um) is not a multiple of the bump pitch, so the eight
+The tile pitch (73.728 um) is not a multiple of the bump pitch, so the eight
 placements see the bumps at different offsets. Because the tile's share is
 fed at the M7 landings, which are the same everywhere, the offset appears
 only in the top's share, which is analysed for every placement.

@@ -27,8 +27,8 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4
 
 # FLOORPLAN
 
-export DIE_AREA = 0 0 64.8 65.34
-export CORE_AREA = 0.864 1.08 63.936 64.26
+export DIE_AREA = 0 0 62.1 65.34
+export CORE_AREA = 0.864 1.08 61.236 64.26
 export TAPCELL_TCL = $(COMMON_HOOKS)/tapcell.tcl
 export PDN_TCL = $(TILE_HOOKS)/pdn.tcl
 export POST_PDN_TCL = $(TILE_HOOKS)/pins.tcl
@@ -44,7 +44,7 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_HOOKS)/scan_stitch.tcl
 
 # A little above the placed utilization, so that the cells spread over the
 # whole tile rather than crowd under the pins.
-export PLACE_DENSITY = 0.53
+export PLACE_DENSITY = 0.55
 export POST_GLOBAL_PLACE_TCL = $(COMMON_HOOKS)/after_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(COMMON_HOOKS)/after_detail_place.tcl
 
