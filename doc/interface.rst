@@ -444,8 +444,9 @@ Both resets are asynchronous and active low, with synchronized release.
 
 No port accepts a transfer while the logic behind it is in reset.
 ``syn_tready`` is low during a core reset and for the 64-cycle clear that
-follows it, ``cor_tvalid`` is low during a core reset, and ``apb_pready`` is
-low while ``presetn`` is low. A transfer that is in flight when its own
+follows it, ``cor_tvalid`` is low during a core reset, ``cor_tlast`` is low
+from the second ``clk`` edge of a core reset until the first correction word
+is offered, and ``apb_pready`` is low while ``presetn`` is low. A transfer that is in flight when its own
 reset falls is lost. An APB transfer that meets a core reset completes with
 ``apb_pslverr`` and no effect. A transfer served before the core reset is
 asserted ends OKAY, with the data read before the reset. An APB transfer

@@ -274,6 +274,13 @@ module qdec_readout (
       out_second_round <= second_round;
       out_second_event <= second_event;
       out_boundary <= word_pair[24];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cor_tlast <= 1'b0;
+    end else if (out_load) begin
       cor_tlast <= word_last;
     end
   end
