@@ -255,7 +255,8 @@ module qdec_readout (
 
   // The register loads whenever it is free or taken, so that cor_tready
   // reaches its enables through one gate. A load from an empty buffer
-  // leaves cor_tvalid low.
+  // leaves cor_tvalid low. cor_tlast loads only with a word, because the
+  // buffer's storage has no reset.
   assign out_load = !out_valid || cor_tready;
   assign word_pop = out_load && !word_empty;
 
@@ -280,7 +281,7 @@ module qdec_readout (
   always_ff @(posedge clk) begin
     if (rst) begin
       cor_tlast <= 1'b0;
-    end else if (out_load) begin
+    end else if (out_load && !word_empty) begin
       cor_tlast <= word_last;
     end
   end
