@@ -293,6 +293,7 @@ module qdec_tb;
   // CLOCK-EDGE MONITOR
   int reset_low_edges = 0;
   int since_release = CLEAR_CYCLES;
+  bit last_held_low = 1'b0;  // cor_tlast low until the first word after a core reset
   bit      bist_watch = 1'b0;
   realtime ready_in_bist = -1.0;  // first syn_tready seen after a BIST start
   longint  ready_in_bist_cycle = 0;
@@ -304,6 +305,13 @@ module qdec_tb;
         // Outputs have synchronous resets, so the first edge in reset may still show the old value.
         if (reset_low_edges > 0 && (syn_tready !== 1'b0 || cor_tvalid !== 1'b0)) begin
           fail($sformatf("syn_tready %b cor_tvalid %b during the core reset", syn_tready, cor_tvalid));
+        end
+        // cor_tlast need only be low from the second edge, which the third edge samples.
+        if ((reset_low_edges > 1 || last_held_low) && cor_tlast !== 1'b0) begin
+          fail($sformatf("cor_tlast %b during the core reset", cor_tlast));
+        end
+        if (reset_low_edges > 1) begin
+          last_held_low = 1'b1;
         end
         reset_low_edges++;
         since_release = 0;
@@ -322,6 +330,11 @@ module qdec_tb;
         end
         if ($isunknown(syn_tready) || $isunknown(cor_tvalid)) begin
           fail($sformatf("syn_tready %b cor_tvalid %b unknown", syn_tready, cor_tvalid));
+        end
+        if (cor_tvalid === 1'b1) begin
+          last_held_low = 1'b0;
+        end else if (last_held_low && cor_tlast !== 1'b0) begin
+          fail($sformatf("cor_tlast %b after the core reset, before the first correction word", cor_tlast));
         end
         if (stalled && (cor_tvalid !== 1'b1 || {cor_tlast, cor_tdata} !== stalled_word)) begin
           fail("the correction stream changed before its transfer");
