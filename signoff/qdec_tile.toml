@@ -44,61 +44,99 @@ reason = "the scan flops are swapped in and stitched by location after placement
 figure = "clock_latency_ns"
 max = 0.35
 
-# Feed points where the top's M7 straps, at a quarter of the column pitch
-# (19.2 um), cross the tile's M6 supply pins.
+# Feed points where the top's M7 straps, at an eighth of the column pitch
+# (9.216 um), cross the tile's M6 supply pins. They are written by
+# scripts/feed_points from the tile's DEF, with the straps' first centres
+# over the tile (3.040 um for VDD, 3.744 um for VSS).
 [power]
 mode = "func"
 from_ns = "peak_start_ns"
 to_ns = "peak_end_ns"
 sources.VDD = [
-  ["M6", 3.248, 59.728],
-  ["M6", 22.448, 59.728],
-  ["M6", 41.648, 59.728],
-  ["M6", 60.848, 59.728],
-  ["M6", 3.248, 48.912],
-  ["M6", 22.448, 48.912],
-  ["M6", 41.648, 48.912],
-  ["M6", 60.848, 48.912],
-  ["M6", 3.248, 38.096],
-  ["M6", 22.448, 38.096],
-  ["M6", 41.648, 38.096],
-  ["M6", 60.848, 38.096],
-  ["M6", 3.248, 27.344],
-  ["M6", 22.448, 27.344],
-  ["M6", 41.648, 27.344],
-  ["M6", 60.848, 27.344],
-  ["M6", 3.248, 16.528],
-  ["M6", 22.448, 16.528],
-  ["M6", 41.648, 16.528],
-  ["M6", 60.848, 16.528],
-  ["M6", 3.248, 5.712],
-  ["M6", 22.448, 5.712],
-  ["M6", 41.648, 5.712],
-  ["M6", 60.848, 5.712],
+  ["M6", 3.040, 59.728],
+  ["M6", 12.256, 59.728],
+  ["M6", 21.472, 59.728],
+  ["M6", 30.688, 59.728],
+  ["M6", 39.904, 59.728],
+  ["M6", 49.120, 59.728],
+  ["M6", 58.336, 59.728],
+  ["M6", 3.040, 48.912],
+  ["M6", 12.256, 48.912],
+  ["M6", 21.472, 48.912],
+  ["M6", 30.688, 48.912],
+  ["M6", 39.904, 48.912],
+  ["M6", 49.120, 48.912],
+  ["M6", 58.336, 48.912],
+  ["M6", 3.040, 38.096],
+  ["M6", 12.256, 38.096],
+  ["M6", 21.472, 38.096],
+  ["M6", 30.688, 38.096],
+  ["M6", 39.904, 38.096],
+  ["M6", 49.120, 38.096],
+  ["M6", 58.336, 38.096],
+  ["M6", 3.040, 27.344],
+  ["M6", 12.256, 27.344],
+  ["M6", 21.472, 27.344],
+  ["M6", 30.688, 27.344],
+  ["M6", 39.904, 27.344],
+  ["M6", 49.120, 27.344],
+  ["M6", 58.336, 27.344],
+  ["M6", 3.040, 16.528],
+  ["M6", 12.256, 16.528],
+  ["M6", 21.472, 16.528],
+  ["M6", 30.688, 16.528],
+  ["M6", 39.904, 16.528],
+  ["M6", 49.120, 16.528],
+  ["M6", 58.336, 16.528],
+  ["M6", 3.040, 5.712],
+  ["M6", 12.256, 5.712],
+  ["M6", 21.472, 5.712],
+  ["M6", 30.688, 5.712],
+  ["M6", 39.904, 5.712],
+  ["M6", 49.120, 5.712],
+  ["M6", 58.336, 5.712],
 ]
 sources.VSS = [
-  ["M6", 3.952, 59.344],
-  ["M6", 23.152, 59.344],
-  ["M6", 42.352, 59.344],
-  ["M6", 61.552, 59.344],
-  ["M6", 3.952, 48.528],
-  ["M6", 23.152, 48.528],
-  ["M6", 42.352, 48.528],
-  ["M6", 61.552, 48.528],
-  ["M6", 3.952, 37.712],
-  ["M6", 23.152, 37.712],
-  ["M6", 42.352, 37.712],
-  ["M6", 61.552, 37.712],
-  ["M6", 3.952, 26.960],
-  ["M6", 23.152, 26.960],
-  ["M6", 42.352, 26.960],
-  ["M6", 61.552, 26.960],
-  ["M6", 3.952, 16.144],
-  ["M6", 23.152, 16.144],
-  ["M6", 42.352, 16.144],
-  ["M6", 61.552, 16.144],
-  ["M6", 3.952, 5.328],
-  ["M6", 23.152, 5.328],
-  ["M6", 42.352, 5.328],
-  ["M6", 61.552, 5.328],
+  ["M6", 3.744, 59.344],
+  ["M6", 12.960, 59.344],
+  ["M6", 22.176, 59.344],
+  ["M6", 31.392, 59.344],
+  ["M6", 40.608, 59.344],
+  ["M6", 49.824, 59.344],
+  ["M6", 59.040, 59.344],
+  ["M6", 3.744, 48.528],
+  ["M6", 12.960, 48.528],
+  ["M6", 22.176, 48.528],
+  ["M6", 31.392, 48.528],
+  ["M6", 40.608, 48.528],
+  ["M6", 49.824, 48.528],
+  ["M6", 59.040, 48.528],
+  ["M6", 3.744, 37.712],
+  ["M6", 12.960, 37.712],
+  ["M6", 22.176, 37.712],
+  ["M6", 31.392, 37.712],
+  ["M6", 40.608, 37.712],
+  ["M6", 49.824, 37.712],
+  ["M6", 59.040, 37.712],
+  ["M6", 3.744, 26.960],
+  ["M6", 12.960, 26.960],
+  ["M6", 22.176, 26.960],
+  ["M6", 31.392, 26.960],
+  ["M6", 40.608, 26.960],
+  ["M6", 49.824, 26.960],
+  ["M6", 59.040, 26.960],
+  ["M6", 3.744, 16.144],
+  ["M6", 12.960, 16.144],
+  ["M6", 22.176, 16.144],
+  ["M6", 31.392, 16.144],
+  ["M6", 40.608, 16.144],
+  ["M6", 49.824, 16.144],
+  ["M6", 59.040, 16.144],
+  ["M6", 3.744, 5.328],
+  ["M6", 12.960, 5.328],
+  ["M6", 22.176, 5.328],
+  ["M6", 31.392, 5.328],
+  ["M6", 40.608, 5.328],
+  ["M6", 49.824, 5.328],
+  ["M6", 59.040, 5.328],
 ]
