@@ -5,6 +5,9 @@
 # outside every region, in the south strip, so the regions are removed here.
 set block [ord::get_db_block]
 unset_dont_touch [get_cells $::port_buffers]
+foreach name $::test_tree_cells {
+  [$block findInst $name] setPlacementStatus PLACED
+}
 foreach region [$block getRegions] {
   foreach group [$region getGroups] {
     odb::dbGroup_destroy $group

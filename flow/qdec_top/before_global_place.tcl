@@ -43,3 +43,5 @@ foreach inst [$block getInsts] {
   }
 }
 puts "port buffers: [llength $::port_buffers] added to the edge regions"
+
+source [file join [file dirname [info script]] test_nets.tcl]

@@ -8,7 +8,7 @@ TOP_HOOKS = $(PROJECT_DIR)/flow/qdec_top
 
 # NETLIST AND CONSTRAINTS
 
-export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/qdec_top/synth/qdec_top.v
+export SYNTH_NETLIST_FILES = $(WORK_HOME)/synth/qdec_top.v
 export SDC_FILE = $(PROJECT_DIR)/constraints/qdec_top_flow.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 943
 

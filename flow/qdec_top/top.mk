@@ -29,7 +29,8 @@ TOP_FLOORPLAN_INPUTS = $(TOP_NETLIST) $(TOP_SDCS) $(TOP_CONFIG) $(TOP_TILE_VIEWS
   flow/qdec_top/floorplan.tcl flow/qdec_top/units.tcl flow/qdec_top/after_floorplan.tcl \
   flow/qdec_top/pdn.tcl flow/qdec_top/pins.tcl flow/common/tapcell.tcl flow/common/scan_swap.tcl
 TOP_GLOBAL_PLACE_INPUTS = $(TOP_RESULTS)/2_floorplan.odb $(TOP_CONFIG) flow/common/scan_stitch.tcl \
-  flow/qdec_top/before_global_place.tcl flow/qdec_top/after_global_place.tcl flow/common/after_global_place.tcl
+  flow/qdec_top/before_global_place.tcl flow/qdec_top/test_nets.tcl flow/qdec_top/after_global_place.tcl \
+  flow/common/after_global_place.tcl
 TOP_PLACE_INPUTS = $(TOP_RESULTS)/3_3_place_gp.odb $(TOP_CONFIG) \
   flow/common/after_detail_place.tcl flow/common/report_place.tcl
 
