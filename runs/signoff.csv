@@ -22,18 +22,18 @@ qdec_tile,bench_window_windows,276
 qdec_tile,bench_workload_cycles,8004
 qdec_tile,bench_workload_pairs_per_kcycle,264.7
 qdec_tile,bench_workload_rows_per_kcycle,55.9
-qdec_tile,cell_area_um2,1965.75
-qdec_tile,core_area_um2,3984.89
-qdec_tile,die_area_um2,4234.03
+qdec_tile,cell_area_um2,1961.65
+qdec_tile,core_area_um2,3814.3
+qdec_tile,die_area_um2,4057.61
 qdec_tile,excepted_endpoints,0
 qdec_tile,exceptions,3
-qdec_tile,hold_slack_ns,0.008845
+qdec_tile,hold_slack_ns,0.008527
 qdec_tile,period_ns,0.943
-qdec_tile,power_mw,2.47687
-qdec_tile,setup_slack_ns,0.108026
+qdec_tile,power_mw,2.47535
+qdec_tile,setup_slack_ns,0.139279
 qdec_tile,synth_cells,10313
 qdec_tile,timed_endpoints,13953
-qdec_tile,wire_length_um,62627.1
+qdec_tile,wire_length_um,61696.4
 qdec_top,bench_bist_cycles,2652
 qdec_top,bench_bist_ready_cycles,2633
 qdec_top,bench_cases,7
