@@ -205,8 +205,8 @@ picture = QT_QPA_PLATFORM=offscreen PICTURE_RESOLUTION=0.15 PICTURE_DEF=$(1) PIC
 .PHONY: pictures
 pictures: $(TILE_RESULTS)/6_final.def
 	$(call picture,$(TILE_RESULTS)/6_final.def,doc/images/qdec_tile.png)
-	if [ -f $(TOP_RESULTS)/6_final.def ]; then \
-	  $(call picture,$(TOP_RESULTS)/6_final.def,doc/images/qdec_top.png,$(TOP_TILE_VIEWS)/qdec_tile.lef); \
+	if [ -f $(TOP_ECO_RESULTS)/6_final.def ]; then \
+	  $(call picture,$(TOP_ECO_RESULTS)/6_final.def,doc/images/qdec_top.png,$(TOP_TILE_VIEWS)/qdec_tile.lef); \
 	else \
 	  $(call picture,$(TOP_RESULTS)/3_5_place_dp.def,doc/images/qdec_top.png,$(TOP_TILE_VIEWS)/qdec_tile.lef); \
 	fi
@@ -218,7 +218,7 @@ include scripts/checks.mk
 # check needs its passing run, then the project's own checks. Every step
 # runs, and the target fails if any of them did.
 .PHONY: signoff top-signoff
-top-signoff: top-final tile-signoff
+top-signoff: top-eco tile-signoff
 	signoff run signoff/qdec_top.toml
 
 signoff:

@@ -6,8 +6,8 @@ tile_views = "build/qdec_tile/views"
 
 [files]
 synth = "build/qdec_top/synth/qdec_top.v"
-def = "build/qdec_top/results/asap7/qdec_top/base/6_final.def"
-gds = "build/qdec_top/results/asap7/qdec_top/base/6_final.gds"
+def = "build/qdec_top/results/asap7/qdec_top/eco/6_final.def"
+gds = "build/qdec_top/results/asap7/qdec_top/eco/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -99,6 +99,8 @@ $(TOP_DIR)/digest/final: $(TOP_RESULTS)/5_route.odb FORCE
 $(TOP_RESULTS)/6_final.gds: $(TOP_DIR)/digest/final
 	$(call layout,$(TOP_CONFIG),$(TOP_DIR),do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
 
+include flow/qdec_top/eco.mk
+
 # TOP CHECKS
 
 # The bump feeds in the sign-off configuration are written from the placed
