@@ -60,15 +60,16 @@ set m7_offset [expr {fmod($first_landing + $m7_width / 2 - $core_x, $m7_pitch)}]
 
 # Bumps stand on a 50 um checkerboard from the die's lower-left corner, the
 # first at half a pitch. A VDD and a VSS strap of M9 run under the middle of
-# every bump column, and another pair midway between columns.
+# every bump column, and three more pairs between columns. M8 and M9 carry
+# nothing else, so they take the kit's 2 um maximum width.
 set bump_pitch 50.0
 set bump_origin 25.0
-set m9_width 1.6
+set m9_width 2.0
 set m9_spacing 1.0
-set m9_pitch [expr {$bump_pitch / 2}]
+set m9_pitch [expr {$bump_pitch / 4}]
 set m9_offset [expr {fmod($bump_origin - ($m9_width + $m9_spacing) / 2 - $core_x + $m9_pitch, $m9_pitch)}]
 
-set m8_width 1.6
+set m8_width 2.0
 set m8_spacing 1.0
 set m8_pitch 6.25
 set m8_offset [expr {fmod($bump_origin - ($m8_width + $m8_spacing) / 2 - $core_y + $m8_pitch, $m8_pitch)}]
@@ -107,11 +108,20 @@ define_pdn_grid -name tiles -macro -cells qdec_tile -voltage_domains CORE
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # SRAM supply pins are M4 rows. The core's thin M5 straps alone left the
-# banks 1.7% below the supply, so each SRAM gets wide M5 straps of its own,
-# joined to the M6 straps above.
-define_pdn_grid -name rams -macro -cells {fakeram7_.*} -voltage_domains CORE
-add_pdn_stripe -grid rams -layer M5 -width 0.504 -spacing 0.312 -pitch 2.4 -offset 0.5
-add_pdn_connect -grid rams -layers {M4 M5}
-add_pdn_connect -grid rams -layers {M5 M6}
+# banks 1.7% below the supply, so each SRAM gets M5 straps of its own, kept
+# 1.3 um clear of the signal pins on its west edge.
+# The core grid leaves the 6 um previous-round memory one M6 strap per rail
+# and two M7 landings, and its whole current went down those two via arrays,
+# so its grid carries M6 straps that every M7 strap lands on. The banks get
+# half that density, because the outer bank's signals cross the inner bank
+# on M6 and the full density overflowed at its pin edge.
+foreach {grid cells m6_pitch} {previous_round fakeram7_64x28 1.536 banks fakeram7_256x32 3.072} {
+  define_pdn_grid -name $grid -macro -cells $cells -voltage_domains CORE
+  add_pdn_stripe -grid $grid -layer M5 -width 0.216 -spacing 0.384 -pitch 1.2 -offset 1.3
+  add_pdn_stripe -grid $grid -layer M6 -width 0.288 -spacing 0.48 -pitch $m6_pitch -offset 0.3
+  add_pdn_connect -grid $grid -layers {M4 M5}
+  add_pdn_connect -grid $grid -layers {M5 M6}
+  add_pdn_connect -grid $grid -layers {M6 M7} -cut_pitch {0.34 0.08}
+}
 
 puts [format "pdn: M7 pitch %.3f um, %d landings a tile, first at %.3f um" $m7_pitch $landings $first_landing]
