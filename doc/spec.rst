@@ -278,9 +278,16 @@ total                                          2.4%                   3.0%
 - Top. M7 vertical straps at 9.216 um, which divides the 73.728 um column pitch,
   so every tile sees the same M7 landings on its M6 straps. The tile's own
   analysis is fed at those landings, not along its whole M6 pins.
-- M8 horizontal and M9 vertical straps are wide and carry power only. The
-  bumps form a 50 um checkerboard of VDD and VSS from the die's lower-left
-  corner, and each bump feeds the M9 straps under it.
+- M8 horizontal straps at 6.25 um and M9 vertical pairs at 12.5 um, both
+  2 um wide (the kit's maximum), carry power only. The bumps form a 50 um
+  checkerboard of VDD and VSS from the die's lower-left corner, and each bump
+  feeds the M9 straps under it.
+- SRAMs. Their supply pins are M4 rows. Each SRAM has M5 straps at 1.2 um,
+  kept 1.3 um clear of its signal pins, and M6 straps on which every M7 strap
+  over it lands (1.536 um pitch over the 6 um high 64x28 macro, 3.072 um
+  over the banks). With the core grid alone, the 64x28 macro drew its whole
+  current through one M6 strap and two V6 arrays a rail
+  (runs/qdec_top_ir.rst).
 
 The tile pitch (73.728 um) is not a multiple of the bump pitch, so the eight
 placements see the bumps at different offsets. Because the tile's share is
@@ -289,7 +296,10 @@ only in the top's share, which is analysed for every placement.
 
 The peak workload is all eight tiles matching full windows while the syndrome
 stream is saturated. Each bank counts 1.5 mW and the 64x28 macro 0.8 mW as
-if accessed every cycle (12.8 mW in all, estimates). A project script reads
+if accessed every cycle (12.8 mW in all, estimates). The SRAMs' Liberty
+views charge 1.345 pJ on each clock edge whether the macro is accessed or
+not, so sign-off's power analysis gives every SRAM about 2.98 mW (26.9 mW in
+all) and the drop near the SRAMs is an estimate on the high side. A project script reads
 the sign-off run's voltage files and reports the worst drop per rail at each
 tile placement at 1.25 times power, with the two shares added.
 

@@ -105,7 +105,7 @@ foreach {port_name offset} {test_mode -1.6 scan_en 1.0} {
   set spine {}
   foreach row_top $row_tops {
     set index [llength $spine]
-    set buffer [place_buffer $block $spine_master ${port_name}_spine_$index \
+    set buffer [place_buffer $block $spine_master ${port_name}_spine_buffer_$index \
       $x [expr {$row_top + round(3.0 * $dbu)}] FIRM]
     set output [connect_buffer $block $buffer $feed ${port_name}_spine_$index]
     foreach iterm [dict get $tile_pins $row_top] {
@@ -132,7 +132,7 @@ foreach {port_name offset} {test_mode -1.6 scan_en 1.0} {
         set best $distance
       }
     }
-    set buffer [place_buffer $block $strip_master ${port_name}_${strip} $strip_x $strip_y FIRM]
+    set buffer [place_buffer $block $strip_master ${port_name}_${strip}_buffer $strip_x $strip_y FIRM]
     set output [connect_buffer $block $buffer $nearest ${port_name}_${strip}]
     foreach iterm $pins {
       $iterm disconnect
