@@ -136,3 +136,11 @@ of the core.
      - 0
      - 0
      - 3,338.2 um2 of top cells (64.6% of the core with macros)
+   * - top, qdec_top_clock_spine
+     - GDS, sign-off timing items
+     - +37.7 ps
+     - 0
+     - +9.1 ps (shift, FF)
+     - 1 edge by 1 track
+     - 0
+     - 38,824 um2 (64%)

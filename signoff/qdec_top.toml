@@ -74,224 +74,224 @@ mode = "func"
 from_ns = "peak_start_ns"
 to_ns = "peak_end_ns"
 sources.VDD = [
-  ["M9", 23.700, 17.000],
-  ["M9", 23.700, 19.000],
-  ["M9", 23.700, 21.000],
-  ["M9", 23.700, 23.000],
-  ["M9", 23.700, 25.000],
-  ["M9", 23.700, 27.000],
-  ["M9", 23.700, 29.000],
-  ["M9", 23.700, 31.000],
-  ["M9", 23.700, 33.000],
-  ["M9", 23.700, 117.000],
-  ["M9", 23.700, 119.000],
-  ["M9", 23.700, 121.000],
-  ["M9", 23.700, 123.000],
-  ["M9", 23.700, 125.000],
-  ["M9", 23.700, 127.000],
-  ["M9", 23.700, 129.000],
-  ["M9", 23.700, 131.000],
-  ["M9", 23.700, 133.000],
-  ["M9", 23.700, 217.000],
-  ["M9", 23.700, 219.000],
-  ["M9", 23.700, 221.000],
-  ["M9", 23.700, 223.000],
-  ["M9", 23.700, 225.000],
-  ["M9", 23.700, 227.000],
-  ["M9", 23.700, 229.000],
-  ["M9", 23.700, 231.000],
-  ["M9", 23.700, 233.000],
-  ["M9", 73.700, 67.000],
-  ["M9", 73.700, 69.000],
-  ["M9", 73.700, 71.000],
-  ["M9", 73.700, 73.000],
-  ["M9", 73.700, 75.000],
-  ["M9", 73.700, 77.000],
-  ["M9", 73.700, 79.000],
-  ["M9", 73.700, 81.000],
-  ["M9", 73.700, 83.000],
-  ["M9", 73.700, 167.000],
-  ["M9", 73.700, 169.000],
-  ["M9", 73.700, 171.000],
-  ["M9", 73.700, 173.000],
-  ["M9", 73.700, 175.000],
-  ["M9", 73.700, 177.000],
-  ["M9", 73.700, 179.000],
-  ["M9", 73.700, 181.000],
-  ["M9", 73.700, 183.000],
-  ["M9", 73.700, 267.000],
-  ["M9", 73.700, 269.000],
-  ["M9", 73.700, 271.000],
-  ["M9", 73.700, 273.000],
-  ["M9", 73.700, 275.000],
-  ["M9", 73.700, 277.000],
-  ["M9", 73.700, 279.000],
-  ["M9", 73.700, 281.000],
-  ["M9", 73.700, 283.000],
-  ["M9", 123.700, 17.000],
-  ["M9", 123.700, 19.000],
-  ["M9", 123.700, 21.000],
-  ["M9", 123.700, 23.000],
-  ["M9", 123.700, 25.000],
-  ["M9", 123.700, 27.000],
-  ["M9", 123.700, 29.000],
-  ["M9", 123.700, 31.000],
-  ["M9", 123.700, 33.000],
-  ["M9", 123.700, 117.000],
-  ["M9", 123.700, 119.000],
-  ["M9", 123.700, 121.000],
-  ["M9", 123.700, 123.000],
-  ["M9", 123.700, 125.000],
-  ["M9", 123.700, 127.000],
-  ["M9", 123.700, 129.000],
-  ["M9", 123.700, 131.000],
-  ["M9", 123.700, 133.000],
-  ["M9", 123.700, 217.000],
-  ["M9", 123.700, 219.000],
-  ["M9", 123.700, 221.000],
-  ["M9", 123.700, 223.000],
-  ["M9", 123.700, 225.000],
-  ["M9", 123.700, 227.000],
-  ["M9", 123.700, 229.000],
-  ["M9", 123.700, 231.000],
-  ["M9", 123.700, 233.000],
-  ["M9", 173.700, 67.000],
-  ["M9", 173.700, 69.000],
-  ["M9", 173.700, 71.000],
-  ["M9", 173.700, 73.000],
-  ["M9", 173.700, 75.000],
-  ["M9", 173.700, 77.000],
-  ["M9", 173.700, 79.000],
-  ["M9", 173.700, 81.000],
-  ["M9", 173.700, 83.000],
-  ["M9", 173.700, 167.000],
-  ["M9", 173.700, 169.000],
-  ["M9", 173.700, 171.000],
-  ["M9", 173.700, 173.000],
-  ["M9", 173.700, 175.000],
-  ["M9", 173.700, 177.000],
-  ["M9", 173.700, 179.000],
-  ["M9", 173.700, 181.000],
-  ["M9", 173.700, 183.000],
-  ["M9", 173.700, 267.000],
-  ["M9", 173.700, 269.000],
-  ["M9", 173.700, 271.000],
-  ["M9", 173.700, 273.000],
-  ["M9", 173.700, 275.000],
-  ["M9", 173.700, 277.000],
-  ["M9", 173.700, 279.000],
-  ["M9", 173.700, 281.000],
-  ["M9", 173.700, 283.000],
+  ["M9", 23.500, 17.000],
+  ["M9", 23.500, 19.000],
+  ["M9", 23.500, 21.000],
+  ["M9", 23.500, 23.000],
+  ["M9", 23.500, 25.000],
+  ["M9", 23.500, 27.000],
+  ["M9", 23.500, 29.000],
+  ["M9", 23.500, 31.000],
+  ["M9", 23.500, 33.000],
+  ["M9", 23.500, 117.000],
+  ["M9", 23.500, 119.000],
+  ["M9", 23.500, 121.000],
+  ["M9", 23.500, 123.000],
+  ["M9", 23.500, 125.000],
+  ["M9", 23.500, 127.000],
+  ["M9", 23.500, 129.000],
+  ["M9", 23.500, 131.000],
+  ["M9", 23.500, 133.000],
+  ["M9", 23.500, 217.000],
+  ["M9", 23.500, 219.000],
+  ["M9", 23.500, 221.000],
+  ["M9", 23.500, 223.000],
+  ["M9", 23.500, 225.000],
+  ["M9", 23.500, 227.000],
+  ["M9", 23.500, 229.000],
+  ["M9", 23.500, 231.000],
+  ["M9", 23.500, 233.000],
+  ["M9", 73.500, 67.000],
+  ["M9", 73.500, 69.000],
+  ["M9", 73.500, 71.000],
+  ["M9", 73.500, 73.000],
+  ["M9", 73.500, 75.000],
+  ["M9", 73.500, 77.000],
+  ["M9", 73.500, 79.000],
+  ["M9", 73.500, 81.000],
+  ["M9", 73.500, 83.000],
+  ["M9", 73.500, 167.000],
+  ["M9", 73.500, 169.000],
+  ["M9", 73.500, 171.000],
+  ["M9", 73.500, 173.000],
+  ["M9", 73.500, 175.000],
+  ["M9", 73.500, 177.000],
+  ["M9", 73.500, 179.000],
+  ["M9", 73.500, 181.000],
+  ["M9", 73.500, 183.000],
+  ["M9", 73.500, 267.000],
+  ["M9", 73.500, 269.000],
+  ["M9", 73.500, 271.000],
+  ["M9", 73.500, 273.000],
+  ["M9", 73.500, 275.000],
+  ["M9", 73.500, 277.000],
+  ["M9", 73.500, 279.000],
+  ["M9", 73.500, 281.000],
+  ["M9", 73.500, 283.000],
+  ["M9", 123.500, 17.000],
+  ["M9", 123.500, 19.000],
+  ["M9", 123.500, 21.000],
+  ["M9", 123.500, 23.000],
+  ["M9", 123.500, 25.000],
+  ["M9", 123.500, 27.000],
+  ["M9", 123.500, 29.000],
+  ["M9", 123.500, 31.000],
+  ["M9", 123.500, 33.000],
+  ["M9", 123.500, 117.000],
+  ["M9", 123.500, 119.000],
+  ["M9", 123.500, 121.000],
+  ["M9", 123.500, 123.000],
+  ["M9", 123.500, 125.000],
+  ["M9", 123.500, 127.000],
+  ["M9", 123.500, 129.000],
+  ["M9", 123.500, 131.000],
+  ["M9", 123.500, 133.000],
+  ["M9", 123.500, 217.000],
+  ["M9", 123.500, 219.000],
+  ["M9", 123.500, 221.000],
+  ["M9", 123.500, 223.000],
+  ["M9", 123.500, 225.000],
+  ["M9", 123.500, 227.000],
+  ["M9", 123.500, 229.000],
+  ["M9", 123.500, 231.000],
+  ["M9", 123.500, 233.000],
+  ["M9", 173.500, 67.000],
+  ["M9", 173.500, 69.000],
+  ["M9", 173.500, 71.000],
+  ["M9", 173.500, 73.000],
+  ["M9", 173.500, 75.000],
+  ["M9", 173.500, 77.000],
+  ["M9", 173.500, 79.000],
+  ["M9", 173.500, 81.000],
+  ["M9", 173.500, 83.000],
+  ["M9", 173.500, 167.000],
+  ["M9", 173.500, 169.000],
+  ["M9", 173.500, 171.000],
+  ["M9", 173.500, 173.000],
+  ["M9", 173.500, 175.000],
+  ["M9", 173.500, 177.000],
+  ["M9", 173.500, 179.000],
+  ["M9", 173.500, 181.000],
+  ["M9", 173.500, 183.000],
+  ["M9", 173.500, 267.000],
+  ["M9", 173.500, 269.000],
+  ["M9", 173.500, 271.000],
+  ["M9", 173.500, 273.000],
+  ["M9", 173.500, 275.000],
+  ["M9", 173.500, 277.000],
+  ["M9", 173.500, 279.000],
+  ["M9", 173.500, 281.000],
+  ["M9", 173.500, 283.000],
 ]
 sources.VSS = [
-  ["M9", 26.300, 67.000],
-  ["M9", 26.300, 69.000],
-  ["M9", 26.300, 71.000],
-  ["M9", 26.300, 73.000],
-  ["M9", 26.300, 75.000],
-  ["M9", 26.300, 77.000],
-  ["M9", 26.300, 79.000],
-  ["M9", 26.300, 81.000],
-  ["M9", 26.300, 83.000],
-  ["M9", 26.300, 167.000],
-  ["M9", 26.300, 169.000],
-  ["M9", 26.300, 171.000],
-  ["M9", 26.300, 173.000],
-  ["M9", 26.300, 175.000],
-  ["M9", 26.300, 177.000],
-  ["M9", 26.300, 179.000],
-  ["M9", 26.300, 181.000],
-  ["M9", 26.300, 183.000],
-  ["M9", 26.300, 267.000],
-  ["M9", 26.300, 269.000],
-  ["M9", 26.300, 271.000],
-  ["M9", 26.300, 273.000],
-  ["M9", 26.300, 275.000],
-  ["M9", 26.300, 277.000],
-  ["M9", 26.300, 279.000],
-  ["M9", 26.300, 281.000],
-  ["M9", 26.300, 283.000],
-  ["M9", 76.300, 17.000],
-  ["M9", 76.300, 19.000],
-  ["M9", 76.300, 21.000],
-  ["M9", 76.300, 23.000],
-  ["M9", 76.300, 25.000],
-  ["M9", 76.300, 27.000],
-  ["M9", 76.300, 29.000],
-  ["M9", 76.300, 31.000],
-  ["M9", 76.300, 33.000],
-  ["M9", 76.300, 117.000],
-  ["M9", 76.300, 119.000],
-  ["M9", 76.300, 121.000],
-  ["M9", 76.300, 123.000],
-  ["M9", 76.300, 125.000],
-  ["M9", 76.300, 127.000],
-  ["M9", 76.300, 129.000],
-  ["M9", 76.300, 131.000],
-  ["M9", 76.300, 133.000],
-  ["M9", 76.300, 217.000],
-  ["M9", 76.300, 219.000],
-  ["M9", 76.300, 221.000],
-  ["M9", 76.300, 223.000],
-  ["M9", 76.300, 225.000],
-  ["M9", 76.300, 227.000],
-  ["M9", 76.300, 229.000],
-  ["M9", 76.300, 231.000],
-  ["M9", 76.300, 233.000],
-  ["M9", 126.300, 67.000],
-  ["M9", 126.300, 69.000],
-  ["M9", 126.300, 71.000],
-  ["M9", 126.300, 73.000],
-  ["M9", 126.300, 75.000],
-  ["M9", 126.300, 77.000],
-  ["M9", 126.300, 79.000],
-  ["M9", 126.300, 81.000],
-  ["M9", 126.300, 83.000],
-  ["M9", 126.300, 167.000],
-  ["M9", 126.300, 169.000],
-  ["M9", 126.300, 171.000],
-  ["M9", 126.300, 173.000],
-  ["M9", 126.300, 175.000],
-  ["M9", 126.300, 177.000],
-  ["M9", 126.300, 179.000],
-  ["M9", 126.300, 181.000],
-  ["M9", 126.300, 183.000],
-  ["M9", 126.300, 267.000],
-  ["M9", 126.300, 269.000],
-  ["M9", 126.300, 271.000],
-  ["M9", 126.300, 273.000],
-  ["M9", 126.300, 275.000],
-  ["M9", 126.300, 277.000],
-  ["M9", 126.300, 279.000],
-  ["M9", 126.300, 281.000],
-  ["M9", 126.300, 283.000],
-  ["M9", 176.300, 17.000],
-  ["M9", 176.300, 19.000],
-  ["M9", 176.300, 21.000],
-  ["M9", 176.300, 23.000],
-  ["M9", 176.300, 25.000],
-  ["M9", 176.300, 27.000],
-  ["M9", 176.300, 29.000],
-  ["M9", 176.300, 31.000],
-  ["M9", 176.300, 33.000],
-  ["M9", 176.300, 117.000],
-  ["M9", 176.300, 119.000],
-  ["M9", 176.300, 121.000],
-  ["M9", 176.300, 123.000],
-  ["M9", 176.300, 125.000],
-  ["M9", 176.300, 127.000],
-  ["M9", 176.300, 129.000],
-  ["M9", 176.300, 131.000],
-  ["M9", 176.300, 133.000],
-  ["M9", 176.300, 217.000],
-  ["M9", 176.300, 219.000],
-  ["M9", 176.300, 221.000],
-  ["M9", 176.300, 223.000],
-  ["M9", 176.300, 225.000],
-  ["M9", 176.300, 227.000],
-  ["M9", 176.300, 229.000],
-  ["M9", 176.300, 231.000],
-  ["M9", 176.300, 233.000],
+  ["M9", 26.500, 67.000],
+  ["M9", 26.500, 69.000],
+  ["M9", 26.500, 71.000],
+  ["M9", 26.500, 73.000],
+  ["M9", 26.500, 75.000],
+  ["M9", 26.500, 77.000],
+  ["M9", 26.500, 79.000],
+  ["M9", 26.500, 81.000],
+  ["M9", 26.500, 83.000],
+  ["M9", 26.500, 167.000],
+  ["M9", 26.500, 169.000],
+  ["M9", 26.500, 171.000],
+  ["M9", 26.500, 173.000],
+  ["M9", 26.500, 175.000],
+  ["M9", 26.500, 177.000],
+  ["M9", 26.500, 179.000],
+  ["M9", 26.500, 181.000],
+  ["M9", 26.500, 183.000],
+  ["M9", 26.500, 267.000],
+  ["M9", 26.500, 269.000],
+  ["M9", 26.500, 271.000],
+  ["M9", 26.500, 273.000],
+  ["M9", 26.500, 275.000],
+  ["M9", 26.500, 277.000],
+  ["M9", 26.500, 279.000],
+  ["M9", 26.500, 281.000],
+  ["M9", 26.500, 283.000],
+  ["M9", 76.500, 17.000],
+  ["M9", 76.500, 19.000],
+  ["M9", 76.500, 21.000],
+  ["M9", 76.500, 23.000],
+  ["M9", 76.500, 25.000],
+  ["M9", 76.500, 27.000],
+  ["M9", 76.500, 29.000],
+  ["M9", 76.500, 31.000],
+  ["M9", 76.500, 33.000],
+  ["M9", 76.500, 117.000],
+  ["M9", 76.500, 119.000],
+  ["M9", 76.500, 121.000],
+  ["M9", 76.500, 123.000],
+  ["M9", 76.500, 125.000],
+  ["M9", 76.500, 127.000],
+  ["M9", 76.500, 129.000],
+  ["M9", 76.500, 131.000],
+  ["M9", 76.500, 133.000],
+  ["M9", 76.500, 217.000],
+  ["M9", 76.500, 219.000],
+  ["M9", 76.500, 221.000],
+  ["M9", 76.500, 223.000],
+  ["M9", 76.500, 225.000],
+  ["M9", 76.500, 227.000],
+  ["M9", 76.500, 229.000],
+  ["M9", 76.500, 231.000],
+  ["M9", 76.500, 233.000],
+  ["M9", 126.500, 67.000],
+  ["M9", 126.500, 69.000],
+  ["M9", 126.500, 71.000],
+  ["M9", 126.500, 73.000],
+  ["M9", 126.500, 75.000],
+  ["M9", 126.500, 77.000],
+  ["M9", 126.500, 79.000],
+  ["M9", 126.500, 81.000],
+  ["M9", 126.500, 83.000],
+  ["M9", 126.500, 167.000],
+  ["M9", 126.500, 169.000],
+  ["M9", 126.500, 171.000],
+  ["M9", 126.500, 173.000],
+  ["M9", 126.500, 175.000],
+  ["M9", 126.500, 177.000],
+  ["M9", 126.500, 179.000],
+  ["M9", 126.500, 181.000],
+  ["M9", 126.500, 183.000],
+  ["M9", 126.500, 267.000],
+  ["M9", 126.500, 269.000],
+  ["M9", 126.500, 271.000],
+  ["M9", 126.500, 273.000],
+  ["M9", 126.500, 275.000],
+  ["M9", 126.500, 277.000],
+  ["M9", 126.500, 279.000],
+  ["M9", 126.500, 281.000],
+  ["M9", 126.500, 283.000],
+  ["M9", 176.500, 17.000],
+  ["M9", 176.500, 19.000],
+  ["M9", 176.500, 21.000],
+  ["M9", 176.500, 23.000],
+  ["M9", 176.500, 25.000],
+  ["M9", 176.500, 27.000],
+  ["M9", 176.500, 29.000],
+  ["M9", 176.500, 31.000],
+  ["M9", 176.500, 33.000],
+  ["M9", 176.500, 117.000],
+  ["M9", 176.500, 119.000],
+  ["M9", 176.500, 121.000],
+  ["M9", 176.500, 123.000],
+  ["M9", 176.500, 125.000],
+  ["M9", 176.500, 127.000],
+  ["M9", 176.500, 129.000],
+  ["M9", 176.500, 131.000],
+  ["M9", 176.500, 133.000],
+  ["M9", 176.500, 217.000],
+  ["M9", 176.500, 219.000],
+  ["M9", 176.500, 221.000],
+  ["M9", 176.500, 223.000],
+  ["M9", 176.500, 225.000],
+  ["M9", 176.500, 227.000],
+  ["M9", 176.500, 229.000],
+  ["M9", 176.500, 231.000],
+  ["M9", 176.500, 233.000],
 ]
 
 [[allow]]

@@ -1,7 +1,10 @@
 # SRAM CLOCK PINS
 
 # Each SRAM joins the leaf net of the register nearest to its clock pin, so
-# that it is clocked with the logic that reads and writes it.
+# that it is clocked with the logic that reads and writes it. An SRAM's clock
+# pin loads a leaf like a dozen registers, so no leaf takes two, and the
+# leaf's driver is swapped for the strongest tree buffer, which keeps the
+# leaf's clock-pin slew within the limit.
 set block [ord::get_db_block]
 set registers {}
 foreach pin [all_registers -clock_pins] {
@@ -10,6 +13,8 @@ foreach pin [all_registers -clock_pins] {
     lappend registers $iterm
   }
 }
+set ram_leaves [dict create]
+set leaf_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
 foreach entry $::ram_clock_pins {
   lassign $entry inst_name clock_net
   set iterm [[$block findInst $inst_name] findITerm clk]
@@ -17,6 +22,9 @@ foreach entry $::ram_clock_pins {
   set nearest ""
   set best 0
   foreach register $registers {
+    if {[dict exists $ram_leaves [[$register getNet] getName]]} {
+      continue
+    }
     lassign [$register getAvgXY] found register_x register_y
     set distance [expr {abs($register_x - $x) + abs($register_y - $y)}]
     if {$nearest eq "" || $distance < $best} {
@@ -24,8 +32,96 @@ foreach entry $::ram_clock_pins {
       set best $distance
     }
   }
-  $iterm connect [$nearest getNet]
-  puts [format "clock tree: %s on %s, %.1f um away" $inst_name [[$nearest getNet] getName] [expr {$best / 1000.0}]]
+  set leaf [$nearest getNet]
+  $iterm connect $leaf
+  dict set ram_leaves [$leaf getName] 1
+  foreach driver [$leaf getITerms] {
+    if {[$driver isOutputSignal] && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      [$driver getInst] swapMaster $leaf_master
+    }
+  }
+  puts [format "clock tree: %s on %s, %.1f um away" $inst_name [$leaf getName] [expr {$best / 1000.0}]]
+}
+
+# STRIP BALANCE
+
+# The strips' leaf trees are shallower than the tiles' own trees, so each
+# strip's feed takes buffers until its registers arrive, on average, with the
+# tiles' registers. Those are not seen here, and their mean is taken as each
+# tile pin's arrival plus the middle of the slow view's shortest and longest
+# clock path at the pin's slew.
+set ::clock_tree_built 1
+source $::env(TIMING_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+set library [open [lsearch -inline $::env(SLOW_LIB_FILES) *qdec_tile_slow.lib]]
+set view [read $library]
+close $library
+set clock_pin [string first {pin("clk")} $view]
+set tables {}
+foreach kind {min_clock_tree_path max_clock_tree_path} {
+  set start [string first "timing_type : $kind;" $view $clock_pin]
+  regexp -start $start {cell_rise\((\w+)\)\s*\{\s*values\("([^"]*)"\)} $view -> template values
+  set pattern [format {lu_table_template\(%s\)\s*\{[^\}]*index_1\("([^"]*)"\)} $template]
+  regexp $pattern $view -> slews
+  lappend tables [list [split $slews ,] [split $values ,]]
+}
+
+proc table_value {table slew} {
+  lassign $table slews values
+  set index 1
+  while {$index < [llength $slews] - 1 && [lindex $slews $index] < $slew} {
+    incr index
+  }
+  set x0 [lindex $slews [expr {$index - 1}]]
+  set x1 [lindex $slews $index]
+  set y0 [lindex $values [expr {$index - 1}]]
+  set y1 [lindex $values $index]
+  return [expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}]
+}
+
+proc mean_pin_arrival {names} {
+  set total 0.0
+  foreach name $names {
+    set total [expr {$total + [get_property [sta::find_pin $name] arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $names]}]
+}
+
+set tile_total 0.0
+set tile_pins [get_pins -of_objects [get_cells -filter "ref_name == qdec_tile"] -filter "name == clk"]
+foreach pin $tile_pins {
+  set slew [get_property $pin slew_max]
+  set inside 0.0
+  foreach table $tables {
+    set inside [expr {$inside + [table_value $table $slew] / 2}]
+  }
+  set arrival [get_property $pin arrival_max_rise]
+  set tile_total [expr {$tile_total + $arrival + $inside}]
+  puts [format "clock tree: %s/clk at %.1f ps, registers about %.1f ps later" [get_full_name $pin] $arrival $inside]
+}
+set tile_mean [expr {$tile_total / [llength $tile_pins]}]
+
+dict for {strip names} $::clock_strip_sinks {
+  set tap [get_pins clock_strip_${strip}_buffer/A]
+  set location [[$block findInst clock_strip_${strip}_buffer] getLocation]
+  set mean [mean_pin_arrival $names]
+  set start_mean $mean
+  set step 0.0
+  set added 0
+  while {$added < 24 && $tile_mean - $mean > $step / 2} {
+    insert_buffer -buffer_cell $::env(CLOCK_DELAY_CELL) -load_pins $tap \
+      -location [lmap value $location {expr {double($value) / [$block getDbUnitsPerMicron]}}] \
+      -buffer_name clock_strip_delay -net_name clock_strip_delay
+    incr added
+    estimate_parasitics -placement
+    set before $mean
+    set mean [mean_pin_arrival $names]
+    set step [expr {$mean - $before}]
+  }
+  puts [format "clock tree: %s strip delayed by %d %s, mean arrival %.1f against %.1f in the tiles (was %.1f)" \
+    $strip $added $::env(CLOCK_DELAY_CELL) $mean $tile_mean $start_mean]
 }
 
 # APB CLOCK DELAY
@@ -37,10 +133,6 @@ foreach entry $::ram_clock_pins {
 # delays it to the mean arrival of the core registers. The chain stops a
 # buffer short, because the extracted core tree arrives about 30 ps before
 # its estimate here, and the crossings in both directions need hold margin.
-set ::clock_tree_built 1
-source $::env(TIMING_SDC)
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
 
 proc mean_clock_arrival {clock_name} {
   set total 0.0
@@ -95,10 +187,12 @@ puts [format "clock tree: pclk delayed by %d %s, mean arrival %.1f against %.1f 
 # timed for hold in both directions, with about a clock-to-output of margin
 # at the fast corner, less the spread of the core tree. Each register at a
 # crossing takes a buffer on D, and the transfer words into the core, whose
-# registers lie farthest down the core tree, take three. dont_touch keeps
-# them from timing repair, which would remove them as unneeded buffers.
+# registers lie farthest down the core tree, take three. The synchronizers'
+# first stages take two, because the north strip, where the bridge sits,
+# arrives a few picoseconds after the APB tree at the fast corner. dont_touch
+# keeps them from timing repair, which would remove them as unneeded buffers.
 set crossing_inputs {
-  u_bridge.u_*_sync.first_stage* 1
+  u_bridge.u_*_sync.first_stage* 2
   u_bridge.apb_prdata* 1
   u_bridge.apb_error* 1
   u_bridge.req_write* 3

@@ -35,9 +35,6 @@ set boxes [dict create \
 source [file join [file dirname [info script]] units.tcl]
 set strip_of [strips_of_cells $block $::unit_strips]
 
-# The spine slot is a region of its own, which only the spines' buffers join.
-dict set boxes spine $::spine_slot
-
 dict for {strip box} $boxes {
   set region [odb::dbRegion_create $block $strip]
   $region setRegionType EXCLUSIVE

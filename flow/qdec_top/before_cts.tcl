@@ -17,3 +17,5 @@ foreach inst [$block getInsts] {
   $iterm disconnect
 }
 puts "clock tree: [llength $::ram_clock_pins] SRAM clock pins held back"
+
+source [file join [file dirname [info script]] clock_spine.tcl]

@@ -43,7 +43,7 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4
 export PRE_FLOORPLAN_TCL = $(TOP_HOOKS)/floorplan.tcl
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
-export TAPCELL_TCL = $(COMMON_HOOKS)/tapcell.tcl
+export TAPCELL_TCL = $(TOP_HOOKS)/tapcell.tcl
 export PDN_TCL = $(TOP_HOOKS)/pdn.tcl
 export POST_PDN_TCL = $(TOP_HOOKS)/pins.tcl
 
@@ -87,10 +87,25 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_HOOKS)/after_cts.tcl
 export TIMING_SDC = $(SDC_FILE)
 
+# The hook before the tree lays a spine from the array's centre, with one tap
+# for each tile row in the channel above it, and a feed to each strip. The
+# tree builder then builds the strips' leaf trees only, which are delayed to
+# the tiles' insertion after it.
+export CLOCK_SPINE_CELL = BUFx12f_ASAP7_75t_L
+export CLOCK_STRIP_CELL = BUFx12f_ASAP7_75t_L
+export CLOCK_DELAY_CELL = BUFx4_ASAP7_75t_L
+
+# The SRAMs' clock pins join leaf nets after the tree is built. Leaves of
+# about 40 registers then broke the clock pin slew limit at the banks.
+export CTS_CLUSTER_SIZE = 24
+
 # REPAIR
 
-# As in the tile, the hold margin covers extraction and flat timing.
+# As in the tile, the hold margin covers extraction and flat timing. Setup
+# is repaired to 20 ps as well, because the syndrome port's enable paths,
+# which repair left thinnest, read +1.7 ps at sign-off without it.
 export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 20
 
 # ROUTING
 

@@ -187,31 +187,6 @@ $small_ram setOrient R0
 $small_ram setLocation $small_x $small_y
 $small_ram setPlacementStatus FIRM
 
-# CHANNELS
-
-# Hard blockages keep the top's logic out of the channels, since soft ones
-# still took flops that capture tile outputs. The channels are left to wires
-# and straps, except for a slot of rows down the middle of the column channel
-# that holds the spines of the clock and the test controls. The hook after
-# the floorplan keeps other cells out of the slot until global placement ends.
-set slot_width [expr {80 * $site_width}]
-set slot_left [expr {$array_x + $tile_width + ($column_channel - $slot_width) / 2 / $site_width * $site_width}]
-set slot_right [expr {$slot_left + $slot_width}]
-set ::spine_slot [list $slot_left $array_y $slot_right [expr {$array_y + $array_height}]]
-
-set channels {}
-lappend channels [list [expr {$array_x + $tile_width}] $array_y $slot_left [expr {$array_y + $array_height}]]
-lappend channels [list $slot_right $array_y [expr {$array_x + $column_pitch}] [expr {$array_y + $array_height}]]
-for {set row 0} {$row < 3} {incr row} {
-  set bottom [expr {$array_y + $row * $row_pitch + $tile_height}]
-  set top [expr {$bottom + $row_channel}]
-  lappend channels [list $array_x $bottom $slot_left $top]
-  lappend channels [list $slot_right $bottom [expr {$array_x + $array_width}] $top]
-}
-foreach box $channels {
-  odb::dbBlockage_create $block {*}$box
-}
-
 # RECORD
 
 puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um" \

@@ -2,7 +2,7 @@
 
 # test_mode and scan_en are static in both modes, so only slew counts on
 # them, and generic repair left long wires to the tiles once the layout moved.
-# Each gets a spine up the middle column channel with one buffer a tile row,
+# Each gets a spine up the column channel with one buffer a tile row,
 # which drives the row's two tile pins and the next buffer, and one buffer a
 # strip at the strip's centre, whose loads repair buffers inside the strip.
 # All are dont_touch, and FIRM until global placement ends, so that the
@@ -37,6 +37,21 @@ proc place_buffer {block master name x y status} {
   return $inst
 }
 
+# A buffer joins the region that it stands in, so that the placer leaves it
+# there.
+proc join_region {block inst} {
+  set box [$inst getBBox]
+  foreach region [$block getRegions] {
+    foreach boundary [$region getBoundaries] {
+      if {[$box xMin] >= [$boundary xMin] && [$box xMax] <= [$boundary xMax] &&
+          [$box yMin] >= [$boundary yMin] && [$box yMax] <= [$boundary yMax]} {
+        [lindex [$region getGroups] 0] addInst $inst
+        return
+      }
+    }
+  }
+}
+
 proc connect_buffer {block inst input_net output_name} {
   [$inst findITerm A] connect $input_net
   set output [odb::dbNet_create $block $output_name]
@@ -64,13 +79,8 @@ foreach region [$block getRegions] {
     [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-set groups [dict create]
-foreach region [$block getRegions] {
-  dict set groups [$region getName] [lindex [$region getGroups] 0]
-}
-
-# The two trees stand either side of the slot's middle, which the clock
-# spine takes.
+# The two trees stand either side of the column channel's middle, which the
+# clock spine takes.
 set ::test_tree_cells {}
 foreach {port_name offset} {test_mode -1.6 scan_en 1.0} {
   set port_net [[$block findBTerm $port_name] getNet]
@@ -114,7 +124,7 @@ foreach {port_name offset} {test_mode -1.6 scan_en 1.0} {
     }
     lappend spine [list $buffer $output]
     lappend ::test_tree_cells [$buffer getName]
-    [dict get $groups spine] addInst $buffer
+    join_region $block $buffer
     set feed $output
   }
 
@@ -139,7 +149,7 @@ foreach {port_name offset} {test_mode -1.6 scan_en 1.0} {
       $iterm connect $output
     }
     lappend ::test_tree_cells [$buffer getName]
-    [dict get $groups $strip] addInst $buffer
+    join_region $block $buffer
     set_dont_touch [get_cells [$buffer getName]]
     puts "test trees: $port_name, [llength $pins] pins in the $strip strip"
   }

@@ -27,7 +27,8 @@ $(TOP_NETLIST): $(TOP_DIR)/digest/synth
 
 TOP_FLOORPLAN_INPUTS = $(TOP_NETLIST) $(TOP_SDCS) $(TOP_CONFIG) $(TOP_TILE_VIEWS)/qdec_tile.lef \
   flow/qdec_top/floorplan.tcl flow/qdec_top/units.tcl flow/qdec_top/after_floorplan.tcl \
-  flow/qdec_top/pdn.tcl flow/qdec_top/pins.tcl flow/common/tapcell.tcl flow/common/scan_swap.tcl
+  flow/qdec_top/tapcell.tcl flow/qdec_top/pdn.tcl flow/qdec_top/pins.tcl flow/common/tapcell.tcl \
+  flow/common/scan_swap.tcl
 TOP_GLOBAL_PLACE_INPUTS = $(TOP_RESULTS)/2_floorplan.odb $(TOP_CONFIG) flow/common/scan_stitch.tcl \
   flow/qdec_top/before_global_place.tcl flow/qdec_top/test_nets.tcl flow/qdec_top/after_global_place.tcl \
   flow/common/after_global_place.tcl
@@ -57,7 +58,7 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_DIR)/digest/place
 	$(call layout,$(TOP_CONFIG),$(TOP_DIR),do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
 
 TOP_CTS_INPUTS = $(TOP_RESULTS)/3_place.odb $(TOP_CONFIG) $(TOP_SDCS) \
-  flow/qdec_top/before_cts.tcl flow/qdec_top/after_cts.tcl flow/common/before_cts.tcl \
+  flow/qdec_top/before_cts.tcl flow/qdec_top/clock_spine.tcl flow/qdec_top/after_cts.tcl flow/common/before_cts.tcl \
   flow/common/after_cts.tcl flow/common/report_stage.tcl flow/common/report_clock.tcl
 TOP_GLOBAL_ROUTE_INPUTS = $(TOP_RESULTS)/4_cts.odb $(TOP_CONFIG) flow/qdec_top/after_global_route.tcl \
   flow/common/after_global_route.tcl flow/common/report_stage.tcl flow/common/report_clock.tcl
