@@ -233,8 +233,10 @@ Top
 ~~~
 
 The eight tiles form two columns and four rows, all in R0. The channels
-between them carry wires, power straps and the clock spine's buffers, and no
-other logic. Around the array:
+between them carry wires, power straps, the clock spine, the spines of
+``test_mode`` and ``scan_en``, and the buffers that repair puts on long nets,
+and no other logic. The channels keep their rows, and a fence keeps the
+strips' logic out of them during global placement. Around the array:
 
 - West strip. Syndrome port registers, the 14.63 x 6.00 um
   ``fakeram7_64x28``, the extractor and the distributor, next to the syndrome
@@ -307,11 +309,17 @@ Clock tree
 ----------
 
 The root buffer sits at the centre of the array, in the middle horizontal
-channel. A spine in the middle channels, on M6 and M7 with double width,
-reaches each tile's clock pin and the three strips. Every tile's clock pin is
-at the middle of its north edge, so the spine's taps are symmetric between the
-two columns. The longest route from the root is about half the array's
-height plus half a tile, 149 + 32 = 181 um, to a top-row tile.
+channel, and a buffer beside the ``clk`` pin drives it. From the root, one
+buffer at the middle of the column channel drives a buffer for each half of
+the array. Each half drives a buffer straight above the clock pin of each of
+its four tiles, placed in the channel above the tile's row. Every tile's
+clock pin is at the middle of its north edge, so every tile sees the same
+five buffers and mirrored wires. A separate buffer beside the root feeds one
+tap for each strip, at the centroid of the strip's registers. The tree
+builder builds only the strips' leaf trees and the APB tree, and each strip's
+feed then takes delay buffers until its registers' mean arrival meets the
+tiles' registers. The spine's wires are routed on the router's own choice of
+layers, without a non-default rule.
 
 =====================================  ========
 Budget                                 Limit
@@ -323,7 +331,9 @@ skew across the hierarchy              100 ps
 =====================================  ========
 
 The top's flops and the macros' clock pins are balanced to the mean arrival
-at the tiles' flops, so that the skew holds across both levels. A project
+at the tiles' flops, so that the skew holds across both levels. Each SRAM's
+clock pin joins the leaf of the register nearest to it, one SRAM to a leaf,
+and that leaf's driver is a BUFx16f. A project
 script reads both levels' netlists and parasitics and reports insertion, skew
 and slack across the hierarchy.
 
@@ -355,6 +365,13 @@ than estimated, so it takes seven chains, and the top has N = 8 x 4 + 7 + 1
 = 40 scan inputs and outputs. Chains are stitched by placement. A load of the
 longest chain takes about 6.8 us at the 10 ns shift clock. A shift simulation passes a
 pattern through every chain of the final netlists.
+
+``test_mode`` and ``scan_en`` are static in both modes, so only the 0.32 ns
+slew limit binds them. Each runs from its south-edge pin up the column
+channel through four BUFx6f buffers, one a tile row, which drive the two tile
+pins of their row over 27 to 47 um. A BUFx4 at each strip's centre takes
+the strip's loads, and repair buffers them inside the strip. The buffers
+are placed before global placement and kept from repair.
 
 Timing budgets
 --------------
