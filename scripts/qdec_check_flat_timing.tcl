@@ -142,6 +142,7 @@ foreach tile $tiles {
   if {[lindex $tile_latest 1] eq "none"} {
     error "flat timing: no register of $tile is on the clk tree"
   }
+  puts $result [format "tile_pin_arrival_ps %.1f %s" $entry $tile]
   puts $result [format "tile_insertion_ps %.1f %s %s" [expr {[lindex $tile_latest 0] - $entry}] $tile [lindex $tile_latest 1]]
 }
 
