@@ -105,3 +105,42 @@ run: the rest of sign-off (routing, DRC, LVS, power and IR among them), so
 the decaps and fill that now stand in the channels and the extra rails there
 are unchecked. The spine is routed by the router's own choice of layers, not
 on M6 and M7 at double width, and the spine's nets carry no non-default rule.
+
+Integration
+-----------
+
+The spine was built beside the test-control trees and the new SRAM grid, and
+the three were then run together. Sign-off's clock check failed the
+clock-pin slew at TT on two leaves that carried SRAM clock pins::
+
+  fail slew/func/TT: 82.639 ps (at most 60), u_collector.write_data[182]$_DFF_P_/CLK; 30 of 4003 pins over
+
+Banks 6 and 7 hung on one BUFx8 leaf with 25 registers, and the 64x28
+memory on a BUFx6f leaf. Each SRAM now takes a leaf that no other SRAM has
+taken, and that leaf's driver becomes a BUFx16f. The next layout read 36.9
+ps of clock-pin slew, but setup only +1.7 ps, on the syndrome port's
+enables (``syn_tvalid`` to ``u_extractor.port_stab[2]``), so the flow now
+repairs setup to a 20 ps margin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - integrated layout
+     - clock-pin slew, TT
+     - setup, func, SS
+     - hold, FF (func, shift)
+   * - spine, trees and SRAM grid
+     - 82.6 ps, 30 pins over
+     - +62.9 ps
+     - +6.3 ps, +2.6 ps
+   * - one SRAM a leaf, BUFx16f leaf drivers
+     - 36.9 ps
+     - +1.7 ps
+     - +8.9 ps, +4.0 ps
+   * - setup repaired to 20 ps
+     - 36.9 ps
+     - +69.2 ps
+     - +10.1 ps, +10.1 ps
+
+These are ``--only`` runs of sign-off's timing groups. The whole run is in
+runs/qdec_top_signoff.rst.

@@ -144,3 +144,59 @@ of the core.
      - 1 edge by 1 track
      - 0
      - 38,824 um2 (64%)
+   * - tile, qdec_tile_outline, 52% outline, sign-off
+     - whole sign-off run
+     - +139.3 ps
+     - 0
+     - +8.5 ps
+     - 0
+     - 0
+     - 1,982.2 um2 (52.0%)
+   * - top, qdec_top_electrical, first layout with the 52% tile
+     - GDS, sign-off timing items
+     - +32.8 ps
+     - 0
+     - +4.6 ps (shift, FF)
+     - 0
+     - 0
+     - 38,856.4 um2 (64.1%)
+   * - top, qdec_top_electrical, test-control trees
+     - GDS, sign-off timing items
+     - -36.2 ps
+     - not recorded (28 endpoints)
+     - +8.4 ps
+     - 2 edges short of tracks
+     - 0
+     - 38,873.6 um2 (64.1%)
+   * - top, qdec_top_ir, grid trials A, B and C
+     - GDS, sign-off power and drop
+     - not judged
+     - not judged
+     - not judged
+     - 0, 3 edges, 2 edges
+     - 0
+     - not recorded
+   * - top, qdec_top_clock_spine, integrated
+     - GDS, sign-off timing, clock and drop items
+     - +62.9 ps
+     - 0
+     - +2.6 ps (shift, FF)
+     - 14 edges by one track
+     - 0
+     - not recorded
+   * - top, qdec_top_clock_spine, one SRAM a leaf
+     - GDS, sign-off timing and clock items
+     - +1.7 ps
+     - 0
+     - +4.0 ps (shift, FF)
+     - 13 edges by one track
+     - 0
+     - not recorded
+   * - top, qdec_top_signoff, closure
+     - whole sign-off run
+     - +69.2 ps
+     - 0
+     - +10.1 ps (FF, both modes)
+     - 4 edges by one track
+     - 0
+     - 38,798.1 um2 (64.0%)

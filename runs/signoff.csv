@@ -57,16 +57,16 @@ qdec_top,bench_window_windows,276
 qdec_top,bench_workload_cycles,8004
 qdec_top,bench_workload_pairs_per_kcycle,264.7
 qdec_top,bench_workload_rows_per_kcycle,55.9
-qdec_top,cell_area_um2,3359.3
-qdec_top,core_area_um2,62364.1
-qdec_top,die_area_um2,63338.4
+qdec_top,cell_area_um2,3218.17
+qdec_top,core_area_um2,60602.7
+qdec_top,die_area_um2,61564.9
 qdec_top,excepted_endpoints,180
 qdec_top,exceptions,14
-qdec_top,hold_slack_ns,-0.004781
+qdec_top,hold_slack_ns,0.010121
 qdec_top,max_delays_ns,0.943
 qdec_top,period_ns,0.943
-qdec_top,power_mw,55.0024
-qdec_top,setup_slack_ns,0.014448
-qdec_top,synth_cells,14461
+qdec_top,power_mw,54.9185
+qdec_top,setup_slack_ns,0.069196
+qdec_top,synth_cells,14607
 qdec_top,timed_endpoints,21320
-qdec_top,wire_length_um,277814
+qdec_top,wire_length_um,263705
