@@ -144,3 +144,34 @@ repairs setup to a 20 ps margin.
 
 These are ``--only`` runs of sign-off's timing groups. The whole run is in
 runs/qdec_top_signoff.rst.
+
+APB clock in shift
+------------------
+
+In shift the tester drives ``clk`` and ``pclk`` from one clock, so the
+bridge's crossings are timed for hold in both directions. We kept the
+existing scheme, a chain of tree buffers that delays the APB tree to the
+core tree's mean arrival and one to three dont_touch buffers on D at each
+crossing register, rather than clocking the APB domain from ``clk`` in test
+mode through a clock multiplexer. The multiplexer would change the frozen
+RTL and the clock structure that the crossing and scan checks already
+pass on, while the spine alone brought the margin well clear of zero. The
+chain now retargets to the spine's mean arrival (15 BUFx12f on the final
+layout), and the synchronizers' first stages take two buffers instead of
+one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - shift-mode hold, FF
+     - first full pass
+     - stock tree, 52% tile
+     - spine, final layout
+   * - worst of the design (sign-off)
+     - +1.6 ps (flat), at the request synchronizer
+     - +4.6 ps, at the request synchronizer
+     - +10.1 ps, on a scan hop into ``u_regs``
+   * - worst across the hierarchy (flat)
+     - +1.6 ps
+     - not run
+     - +8.5 ps, inside tile 0
