@@ -216,9 +216,17 @@ include scripts/checks.mk
 
 # Both levels from a clean checkout, the tile first because the top's level
 # check needs its passing run, then the project's own checks. Every step
-# runs, and the target fails if any of them did.
+# runs, and the target fails if any of them did. The top runs the tile's
+# sign-off only when no run is newer than the tile's views, so that the
+# whole sequence signs the tile off once.
 .PHONY: signoff top-signoff
-top-signoff: top-eco tile-signoff
+TILE_SIGNOFF_REPORT = build/signoff/qdec_tile/report.json
+.PRECIOUS: $(TILE_SIGNOFF_REPORT)
+
+$(TILE_SIGNOFF_REPORT): $(TILE_VIEWS)/qdec_tile.lef
+	$(MAKE) --no-print-directory tile-signoff
+
+top-signoff: top-eco $(TILE_SIGNOFF_REPORT)
 	signoff run signoff/qdec_top.toml
 
 signoff:
