@@ -70,6 +70,15 @@ and parasitics:
    * - drop per tile instance at 1.25 times power
      - 0.90% worst (tile 7, VSS), of which the top gives 3.24 mV
 
+``make signoff`` on a clean checkout of commit 0da87e8 then rebuilt both
+levels, the ECO stage included, in 29 minutes on eight layout threads. It
+gave the same verdicts, now with the record check comparing the figures
+against the recorded runs, and every project check passed::
+
+  SIGNOFF PASS qdec_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+  SIGNOFF PASS qdec_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  qdec_top_ir_drop_pct 0.90% at tile g_tile[7].u_tile, VSS, limit 3%
+
 Left open, since no check judges it:
 
 - The top's global route ends with 4 gcell edges one track over their
