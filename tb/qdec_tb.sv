@@ -1375,6 +1375,7 @@ module qdec_tb;
     if (value[2:0] != 3'b001 || value[24:16] != 9'd0) begin
       fail($sformatf("BIST_STATUS %h just after the start", value));
     end
+    $display("BIST started over APB at cycle %0d, BIST_STATUS %h", bist_begun, value);
     write_expect(ADDR_BIST_CTRL, 32'h1, SLVERR);
   endtask
 
@@ -1404,6 +1405,7 @@ module qdec_tb;
       fail($sformatf("BIST_STATUS %h at the end", value));
     end
     $display("FIGURE bist_cycles %0d", cycle - bist_begun);
+    $display("BIST_STATUS %h read over APB, %0d cycles after the start", value, cycle - bist_begun);
     result = value;
 
     // Rows stay out until the clear after the test is over.
@@ -1441,6 +1443,10 @@ module qdec_tb;
     if (!result[2] || result[24:16] != 9'(1 << expected_bit)) begin
       fail($sformatf("BIST_STATUS %h with bit %0d of %s stuck at %0d, address %0d", result,
                      qdec_sram_fault_pkg::stuck_bit, macro_path, qdec_sram_fault_pkg::stuck_value, qdec_sram_fault_pkg::stuck_address));
+    end else begin
+      $display("BIST found bit %0d of %s stuck at %0d, address %0d (-1 for every word): failing macros %b",
+               qdec_sram_fault_pkg::stuck_bit, macro_path, qdec_sram_fault_pkg::stuck_value,
+               qdec_sram_fault_pkg::stuck_address, result[24:16]);
     end
   endtask
 
@@ -1483,6 +1489,8 @@ module qdec_tb;
     drain();
     if (result[2]) begin
       fail($sformatf("BIST failed with no fault: %h", result));
+    end else begin
+      $display("BIST passed on all nine macros with rows waiting at the port");
     end
     read_expect(ADDR_WIN_ROUNDS, 32'd6);
     check_counters("after BIST");
