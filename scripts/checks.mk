@@ -113,5 +113,25 @@ check-slvt-top:
 	scripts/qdec_check_layout slvt qdec_top $(TOP_FINAL_DEF) $(CHECK_CELL_LEFS) $(CHECK_MACRO_LEFS)
 
 # The tile's own drop is added to the top's drop at each tile placement.
+# The table is written to build/checks, and runs/ keeps the copy for review.
 check-ir:
-	scripts/qdec_check_ir --tile-run $(TILE_SIGNOFF) --top-run $(TOP_SIGNOFF) --top-def $(TOP_FINAL_DEF)
+	scripts/qdec_check_ir --tile-run $(TILE_SIGNOFF) --top-run $(TOP_SIGNOFF) --top-def $(TOP_FINAL_DEF) \
+	  --table $(CHECKS)/ir_placements.rst
+
+# IR MAPS
+
+# Each map shows one rail of one level at 1.25 times the workload's power,
+# from the level's sign-off run. The tile's map is binned at its row height,
+# which is coarse enough to close the gaps between the cells' supply pins.
+IR_MAPS = build/views/ir
+IR_MAP_LEFS = --lef $(TILE_LEF) --lef $(PLATFORM_DIR)/lef/fakeram7_64x28.lef --lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+
+.PHONY: ir-maps
+
+ir-maps:
+	for rail in VDD VSS; do \
+	  scripts/qdec_ir_map --run $(TOP_SIGNOFF) --rail $$rail --def $(TOP_FINAL_DEF) $(IR_MAP_LEFS) \
+	    --out $(IR_MAPS)/qdec_top_$$rail.png || exit 1; \
+	  scripts/qdec_ir_map --run $(TILE_SIGNOFF) --rail $$rail --def $(TILE_FINAL_DEF) --bin 0.27 --height 640 \
+	    --out $(IR_MAPS)/qdec_tile_$$rail.png || exit 1; \
+	done
