@@ -9,7 +9,7 @@ TOP_TILE_VIEWS = $(TILE_VIEWS)
 TOP_RAM_LIBS = $(LIB_DIR)/fakeram7_64x28.lib $(LIB_DIR)/fakeram7_256x32.lib
 
 .PHONY: top-synth top-floorplan top-global-place top-place
-.PHONY: top-bumps top-check top-early top-equiv top-ci
+.PHONY: top-bumps top-check top-check-faults top-early top-equiv top-ci
 
 # TOP SYNTHESIS
 
@@ -111,9 +111,14 @@ include flow/qdec_top/eco.mk
 top-bumps: $(TOP_RESULTS)/3_place.odb
 	scripts/qdec_top_bumps $(TOP_RESULTS)/3_5_place_dp.def signoff/qdec_top.toml
 
+TOP_CHECK_INPUTS = $(TOP_TILE_VIEWS)/qdec_tile.lef $(TOP_CONFIG) signoff/qdec_top.toml signoff/qdec_tile.toml
+
 top-check: $(TOP_RESULTS)/3_place.odb
-	scripts/qdec_top_check_floorplan $(TOP_RESULTS)/3_5_place_dp.def $(TOP_TILE_VIEWS)/qdec_tile.lef \
-	  $(TOP_CONFIG) signoff/qdec_top.toml
+	scripts/qdec_top_check_floorplan $(TOP_RESULTS)/3_5_place_dp.def $(TOP_CHECK_INPUTS)
+
+# One tile is moved off the M7 pitch, and the check must name it.
+top-check-faults: $(TOP_RESULTS)/3_place.odb
+	scripts/qdec_top_check_floorplan_faults $(TOP_RESULTS)/3_5_place_dp.def $(TOP_CHECK_INPUTS) build/faults/qdec_top
 
 top-early: $(TOP_RESULTS)/3_place.odb
 	signoff run signoff/qdec_top.toml --early $(TOP_RESULTS)/3_5_place_dp.def
@@ -121,4 +126,4 @@ top-early: $(TOP_RESULTS)/3_place.odb
 top-equiv: $(TOP_RESULTS)/3_3_place_gp.odb
 	$(call equivalence,qdec_top,$(TOP_DIR)/equiv,$<,$(TOP_DIR)/synth/stages,$(TOP_RTL))
 
-top-ci: top-place top-check top-early
+top-ci: top-place top-check top-check-faults top-early
