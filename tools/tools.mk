@@ -39,6 +39,14 @@ layout = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $(1)) WORK_HOME=$(abspath $(2)) \
   OPENROAD_EXE=/usr/local/bin/laypnr NUM_CORES=$(LAYOUT_THREADS) $(3)
 
+# Scripts in the router's own session, outside the flow: abstracts, written
+# constraints and timing reports. Inputs pass through the environment.
+SESSION_THREADS = 4
+
+# $(call layout_session,script,log,threads)
+layout_session = laypnr -no_splash -no_init -exit -threads $(if $(3),$(3),$(SESSION_THREADS)) $(1) > $(2) 2>&1 \
+  || { tail -20 $(2); exit 1; }
+
 # EQUIVALENCE
 
 EQUIV_THREADS = 4
