@@ -142,8 +142,11 @@ tile-targets: $(TILE_RESULTS)/6_final.gds
 	CHECK_DEF=$(TILE_RESULTS)/6_final.def CHECK_SPEF=$(TILE_RESULTS)/6_final.spef FLOW_HOME=$(FLOW_HOME) \
 	  scripts/qdec_tile_check_targets
 
+# SIGNOFF_FLAGS=--release adds the release bars to both levels' runs.
+SIGNOFF_FLAGS ?=
+
 tile-signoff: $(TILE_VIEWS)/qdec_tile.lef tile-targets
-	signoff run signoff/qdec_tile.toml
+	signoff run signoff/qdec_tile.toml $(SIGNOFF_FLAGS)
 
 # TILE CHECKS
 
@@ -211,15 +214,17 @@ pictures: $(TILE_RESULTS)/6_final.def
 	  $(call picture,$(TOP_RESULTS)/3_5_place_dp.def,doc/images/qdec_top.png,$(TOP_TILE_VIEWS)/qdec_tile.lef); \
 	fi
 include scripts/checks.mk
+include scripts/views.mk
 
 # SIGN-OFF
 
 # Both levels from a clean checkout, the tile first because the top's level
-# check needs its passing run, then the project's own checks. Every step
-# runs, and the target fails if any of them did. The top runs the tile's
-# sign-off only when no run is newer than the tile's views, so that the
-# whole sequence signs the tile off once.
-.PHONY: signoff top-signoff
+# check needs its passing run, then the project's own checks and the
+# hand-off views, which take the flat timing reports from the checks. Every
+# step runs, and the target fails if any of them did. The top runs the
+# tile's sign-off only when no run is newer than the tile's views, so that
+# the whole sequence signs the tile off once.
+.PHONY: signoff top-signoff release
 TILE_SIGNOFF_REPORT = build/signoff/qdec_tile/report.json
 .PRECIOUS: $(TILE_SIGNOFF_REPORT)
 
@@ -227,11 +232,16 @@ $(TILE_SIGNOFF_REPORT): $(TILE_VIEWS)/qdec_tile.lef
 	$(MAKE) --no-print-directory tile-signoff
 
 top-signoff: top-eco $(TILE_SIGNOFF_REPORT)
-	signoff run signoff/qdec_top.toml
+	signoff run signoff/qdec_top.toml $(SIGNOFF_FLAGS)
 
 signoff:
 	@failed=; \
-	for target in tile-signoff top-signoff checks; do \
+	for target in tile-signoff top-signoff checks views; do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff failed:$$failed"; exit 1; fi
+
+# A release is the same sequence with the release bars, so nothing may be
+# open at either level.
+release:
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release

@@ -96,6 +96,29 @@ foreach {side name} {max setup min hold} {
 report_checks -path_delay max -group_path_count 5 -digits 1 > $work/setup.rpt
 report_checks -path_delay min -group_path_count 5 -digits 1 > $work/hold.rpt
 
+# HAND-OFF REPORT
+
+# The hand-off views take this report as it is. Its summary counts every
+# endpoint with negative slack once, at its worst path.
+set paths [open $work/paths.rpt w]
+puts $paths "flat timing of qdec_top with [llength $tiles] tiles, mode $mode, corner $corner"
+foreach {side name} {max setup min hold} {
+  set failing {}
+  foreach end [find_timing_paths -path_delay $side -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0] {
+    set slack [get_property $end slack]
+    if {$slack < 0} {
+      lappend failing $slack
+    }
+  }
+  puts $paths [format "summary %s worst_slack_ps %.1f tns_ps %.1f failing_endpoints %d" $name \
+    [sta::time_sta_ui [sta::worst_slack_cmd $side]] [tcl::mathop::+ 0.0 {*}$failing] [llength $failing]]
+}
+close $paths
+foreach side {max min} {
+  report_checks -path_delay $side -group_path_count 10 -endpoint_path_count 1 -sort_by_slack -format full_clock_expanded \
+    -fields {slew cap input_pins nets} -digits 1 >> $work/paths.rpt
+}
+
 # INSERTION AND SKEW
 
 # Late arrivals of the rising edge, from the clk port. A tile's insertion
