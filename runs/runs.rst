@@ -200,3 +200,11 @@ of the core.
      - 4 edges by one track
      - 0
      - 38,798.1 um2 (64.0%)
+   * - both levels, release, make release on a clean checkout of 217a1f9
+     - whole sign-off runs with the release bars, checks and views
+     - tile +139.3 ps, top +69.2 ps
+     - 0
+     - tile +8.5 ps, top +10.1 ps
+     - 4 edges by one track (top)
+     - 0
+     - tile 1,982.2 um2 (52.0%), top 38,798.1 um2 (64.0%)

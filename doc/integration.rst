@@ -1,0 +1,374 @@
+Verbena-QDEC integration notes
+==============================
+
+``qdec_top`` is a hard block of 196.398 x 313.47 um. It takes syndrome rows
+from the ingest block on the west edge and sends matched pairs to the
+qubit-control block on the east edge. The chip's APB master reaches it on the
+north edge and the tester on the south edge. It holds eight placements of the
+hardened ``qdec_tile`` and nine SRAMs, routes signals on M1 to M7, and carries
+power on M7 to M9 from the bumps above it. The ports and registers are
+specified in *Verbena-QDEC interface* and the design in *Verbena-QDEC
+specification*. These notes give what the chip team needs to place, clock,
+power and test the block.
+
+Unless a line names another run, the figures come from the release run of
+commit 217a1f9 (``runs/release.rst``). The SRAMs are
+abstract models with a typical timing view only. Every figure that rests on
+them (timing into and out of the SRAMs, their power and the drop near them)
+is an estimate, and is marked so below.
+
+Views
+-----
+
+``make views`` writes the hand-off views into ``build/views`` from the final
+databases and the sign-off runs, and checks that every file is there and not
+empty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - ``qdec_top``
+     - ``qdec_tile``
+   * - layout
+     - GDS with the tiles merged
+     - GDS
+   * - abstract
+     - LEF
+     - LEF, and Liberty at SS, TT and FF
+   * - netlist
+     - final Verilog, tiles as instances
+     - final Verilog
+   * - parasitics
+     - SPEF at SS, TT and FF
+     - SPEF at SS, TT and FF
+   * - constraints
+     - SDC for ``func`` and ``shift``
+     - SDC for ``func`` and ``shift``
+   * - pin order
+     - every pin with edge, layer, position and direction
+     - the same
+   * - timing
+     - setup at SS, hold at TT and FF, both modes
+     - the same, and flat timing across both levels
+   * - IR maps
+     - static drop on VDD and VSS at 1.25 times peak power
+     - the same
+
+The SRAMs appear in the GDS as the kit's abstract cells, without layout
+inside. The chip's GDS merge must supply their layout. The kit has one set
+of extraction rules, so the three SPEF files of a level are equal, and
+corner differences come from the cell libraries alone. The SDC files are
+written out from the mode constraints and need no other file. Each port
+budget in them counts from the clock pin of the register whose arrival is
+nearest the mean (``-reference_pin``), which is how the block's own
+constraints place the budget.
+
+Outline and pins
+----------------
+
+The block is a rectangle with its origin at the lower-left corner. Signal
+pins are on M4 (west), M5 (north and south) and M6 (east), with their centres
+0.2 um inside the edge. The pin order file gives each pin's exact place.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+     - Span (um)
+   * - west
+     - M4
+     - ``clk``, ``rst_n``, ``syn_tvalid``, ``syn_tdata[63:0]``, ``syn_tready``
+     - y 143.9 to 169.6, ``clk`` at 156.5
+   * - east
+     - M6
+     - ``cor_tvalid``, ``cor_tdata[63:0]``, ``cor_tlast``, ``cor_tready``
+     - y 139.9 to 173.9
+   * - north
+     - M5
+     - ``pclk``, ``presetn``, ``apb_*``
+     - x 82.5 to 114.0
+   * - south
+     - M5
+     - ``scan_en``, ``test_mode``, ``scan_in[39:0]``, ``scan_out[39:0]``
+     - x 3.2 to 193.0
+
+The stream pins sit at mid-height, beside the port registers and the
+previous-round SRAM on the west side and the readout on the east side. The
+neighbours should face them, so that each stream wire stays short.
+
+Supplies and bumps
+------------------
+
+The block has one supply, VDD and VSS at 0.7 V. M1 and M2 rails, M5 and M6
+straps and the tiles' M6 supply pins are fed by M7 straps at a 9.216 um
+pitch. Above them, M8 horizontal straps at 6.25 um and M9 vertical straps,
+both 2 um wide, carry power only. The supply pins are the M9 straps, 15 a
+rail, each 2 um wide and 311.3 um long, at x = 10 + 12.5 k um for VDD and
+x = 13 + 12.5 k um for VSS (k = 0 to 14).
+
+The grid assumes bumps on a 50 um checkerboard from the block's lower-left
+corner. The first bump centre is at (25, 25) um, a bump is VDD where its
+column and row indices add up to an even number and VSS otherwise, and each
+pad is 16 um wide. Every bump whose pad lies wholly on the block is used:
+four columns and six rows, twelve bumps a rail. The sign-off drop analysis is
+fed at those bumps only, so the chip must place the block on its bump grid
+with the same offset, or run the analysis again with its own bumps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Drop at peak-workload power (TT)
+     - VDD
+     - VSS
+     - Limit
+   * - top, bumps to its cells and the tile pins
+     - 1.11% (7.75 mV)
+     - 1.13% (7.88 mV)
+     - 1.4%
+   * - tile, M6 pins to its cells
+     - 0.24% (1.66 mV)
+     - 0.26% (1.78 mV)
+     - 1.0%
+   * - both at the worst tile, at 1.25 times power
+     - 0.86% (tile 7)
+     - 0.90% (tile 7)
+     - 3%
+
+The largest drops are at the SRAMs, so they are estimates. The table per
+tile placement is in ``runs/qdec_top_ir_placements.rst``, and maps of each
+rail at 1.25 times power are in ``doc/images/ir_qdec_top_VDD.png`` and
+``doc/images/ir_qdec_top_VSS.png``.
+
+Clocks
+------
+
+``clk`` is the core clock at 943 ps (1.06 GHz). ``pclk`` is the APB clock at
+10 ns and is asynchronous to ``clk``. Both enter on their pins with no clock
+generation inside the block. The trees are built in the block. The
+neighbours' registers should be clocked at the arrival that the block's own
+registers see, because the port budgets below count from that arrival.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arrival from the pin (ps)
+     - SS
+     - TT
+     - FF
+   * - ``clk``, mean at the block's registers
+     - 308.0
+     - 230.3
+     - 186.5
+   * - ``clk``, registers on the stream ports
+     - within 5.4 of the mean
+     - within 5.1
+     - within 5.6
+   * - ``clk``, latest register (inside a tile)
+     - 367.0
+     -
+     - 226.0
+   * - ``pclk``, mean at the block's registers
+     - 309.9
+     - 232.6
+     - 189.1
+
+The chip's tree should therefore reach the ingest block's output registers
+and the qubit-control block's input registers about 308 ps (SS) after it
+reaches the ``clk`` pin, so that the stream registers on both sides of each
+boundary are balanced. Across both levels the skew is 40.9 ps at SS and
+31.0 ps at FF (``make check-flat-timing``). The clock-pin slew is 36.9 ps at
+TT.
+
+Resets
+------
+
+Both resets are asynchronous and active low, and are released through
+two-flop synchronizers inside the block. Neither needs the other, and they
+may be asserted and released in any order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - Alone, it resets
+     - After release
+   * - ``rst_n``
+     - 16 ``clk`` cycles
+     - the whole decoder, the register file and BIST
+     - ``syn_tready`` stays low for the 64-cycle clear of the previous-round
+       memory, and APB transfers served within 8 ``clk`` cycles may end with
+       an error
+   * - ``presetn``
+     - 4 ``pclk`` cycles
+     - the APB port and both halves of its handshake
+     - the APB port answers again once its synchronizer has released
+
+While ``rst_n`` is low, the APB port answers every transfer with
+``apb_pslverr`` and no effect. ``presetn`` leaves decoding running. The usual
+order at power-up is both low, ``presetn`` released, and ``rst_n`` released,
+after which software reads ``STATUS.EMPTY`` and sets ``WIN_ROUNDS``.
+
+Port budgets
+------------
+
+Each budget is the time that the block leaves outside it, counted from the
+mean arrival at its registers in the table above. Inputs are characterized
+with a BUFx4 driver and outputs with a 10 fF load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Mode
+     - Input delay, max
+     - Output delay, max
+     - Clock
+   * - syndrome stream (``syn_*``)
+     - ``func``
+     - 377 ps
+     - 377 ps
+     - ``clk``
+   * - correction stream (``cor_*``)
+     - ``func``
+     - 472 ps
+     - 472 ps
+     - ``clk``
+   * - APB (``apb_*``)
+     - ``func``
+     - 4 ns
+     - 4 ns
+     - ``pclk``
+   * - scan chains 0 to 38, ``scan_en``, ``test_mode``
+     - ``shift``
+     - 4 ns
+     - 4 ns
+     - ``clk`` at 10 ns
+   * - scan chain 39
+     - ``shift``
+     - 4 ns
+     - 4 ns
+     - ``pclk`` at 10 ns
+   * - ``rst_n``, ``presetn``
+     - both
+     - asynchronous, 943 ps to the synchronizers
+     -
+     -
+
+Every minimum delay is 0. The block's worst path in ``func`` starts at
+``cor_tready`` and has 69 ps of slack at SS with the full 472 ps outside. In
+``func``, the scan ports are held to a tenth of the period and carry no data,
+and ``scan_en`` and ``test_mode`` must be held low.
+
+Scan
+----
+
+The block has 40 chains. Every chain shifts on the rising edge, has no lockup
+latch and stays within one clock. Because each ASAP7 scan flop passes its
+value on inverted, a chain of odd length gives the inverse of what was
+shifted in.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Where
+     - Length
+     - Clock
+     - ``scan_out`` after L edges
+   * - 4k (k = 0 to 7)
+     - tile k, chain 0
+     - 679
+     - ``clk``
+     - inverted
+   * - 4k + 1 to 4k + 3
+     - tile k, chains 1 to 3
+     - 680
+     - ``clk``
+     - as shifted in
+   * - 32 to 38
+     - top, ``clk`` domain
+     - 563
+     - ``clk``
+     - inverted
+   * - 39
+     - top, ``pclk`` domain
+     - 54
+     - ``pclk``
+     - as shifted in
+
+The first stage of each synchronizer and the reset synchronizers' flops are
+not scanned. The test protocol is:
+
+- ``test_mode`` is high for the whole test. It holds every clock gate open
+  and bypasses the reset synchronizers, so ``rst_n`` and ``presetn`` act
+  directly and must be held high while patterns shift and capture.
+- ``scan_en`` is high while the chains shift and low for capture.
+- The tester drives ``clk`` and ``pclk`` in phase from one 10 ns clock. A load
+  of the longest chain takes 680 cycles, 6.8 us.
+
+Shift and capture at 10 ns are timed in the ``shift`` mode, with ``scan_en``
+left free. A shift simulation of the final netlists passes a sequence through
+every chain with no wrong bit (``make check-scan``).
+
+Memory BIST
+-----------
+
+The BIST runs March C- on all nine SRAMs at once and is run over APB:
+
+1. Read ``STATUS`` (0x00C) until ``EMPTY`` is 1. Software stops the syndrome
+   stream and lets the correction stream drain first.
+2. Write 1 to ``BIST_CTRL`` (0x030). The write ends with ``apb_pslverr`` if the
+   decoder is not empty or a test is running, and then nothing starts.
+3. Poll ``BIST_STATUS`` (0x034) until ``DONE`` (bit 1) is 1. ``DONE`` rises
+   2,563 ``clk`` cycles (2.42 us) after the start is accepted.
+4. ``FAIL`` (bit 2) is 1 if any macro failed, and bits 24 to 16 name them
+   (bit 16 the previous-round memory, bits 17 to 24 banks 0 to 7).
+
+``syn_tready`` stays low during the test and the 64-cycle clear that follows.
+Decoding then starts as after a core reset, with the registers kept. In the
+sign-off run's gate simulation of the final netlist, the test read ``DONE``
+2,652 cycles after the start write, including the APB polling
+(``runs/qdec_top_bist.rst``).
+
+Power
+-----
+
+Power is for the peak workload (every tile matching full windows while the
+syndrome stream is saturated) at TT, 0.7 V, with activity from the workload
+simulation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Power
+   * - one tile
+     - 2.48 mW
+   * - eight tiles
+     - 19.8 mW
+   * - nine SRAMs (estimate)
+     - 26.9 mW
+   * - top logic and clock tree
+     - 8.3 mW
+   * - ``qdec_top``
+     - 54.9 mW
+
+The SRAM figure comes from the kit's Liberty, which charges 1.345 pJ on every
+clock edge whether the macro is accessed or not. The specification's estimate
+for the SRAMs is 12.8 mW, so the block total is likely to be high by about
+14 mW.
+
+Open items
+----------
+
+- Timing into and out of the SRAMs rests on their typical view, derated by
+  10% each way, and is an estimate.
+- The clock spine in the channels is routed without a non-default rule.
+- The top's global route ends with 4 gcell edges one track over their
+  adjusted capacity beside the previous-round SRAM. Detailed routing and DRC
+  are clean.
+- The hand-off GDS has no layout inside the SRAM cells.

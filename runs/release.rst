@@ -1,0 +1,127 @@
+Release 1.0
+===========
+
+Release 1.0 is commit 217a1f9. We cloned it into a new folder with an empty
+build folder and ran ``make release``, which is ``make signoff`` with
+``--release`` on both sign-off runs. It rebuilt both levels from RTL to
+GDS, the top's ECO stage included, signed off the tile and then the top,
+ran the project's checks and built the hand-off views. It ended with exit
+status 0 after 34.6 minutes on eight layout threads::
+
+  SIGNOFF PASS qdec_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+  SIGNOFF PASS qdec_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  views: 41 files, 0 faults
+
+Both reports carry ``"release": true`` and an empty list of checks not run.
+The lock check compared the limits with their locked copies, and the record
+check compared the figures with ``runs/signoff.csv`` (37 items at the tile,
+38 at the top). ``signoff/pending`` is empty. Every figure equals the
+closure runs' (``runs/qdec_top_signoff.rst``), because the layouts were
+rebuilt from the same scripts at the same thread count.
+
+CI (``.ci/run`` in another fresh clone of 217a1f9, empty HOME) passed in
+14.0 minutes, with the new grid check and its planted fault::
+
+  check: VDD M7 landings from each tile's origin: 3.040, 12.256, 21.472, 30.688, 39.904, 49.120, 58.336
+  check: VSS M7 landings from each tile's origin: 3.744, 12.960, 22.176, 31.392, 40.608, 49.824, 59.040
+  tile_moved: caught, exit 1
+    check: tile g_tile[5].u_tile VDD straps at 0.736 um miss its M6 VDD pins
+
+Sign-off
+--------
+
+Tile::
+
+  setup/func/SS 0.13928 ns (at least 0), nearest_event[2][8]$_DFF_P_/QN to g_slot[17].u_slot.distance_valid$_DFF_P_/D
+  hold/func/FF 0.008527 ns (at least 0), g_slot[54].u_slot.boundary_distance[1]$_DFF_P_/QN to g_slot[52]...SI
+  setup/shift/SS 3.6713 ns (at least 0), scan_en to g_slot[20].u_slot.best[0]$_DFF_P_/SE
+  hold/shift/FF 0.008527 ns (at least 0), the same path as in func
+
+Top::
+
+  setup/func/SS 0.069196 ns (at least 0), cor_tready to u_readout.out_first_event[0]$_DFFE_PP_/D
+  hold/func/FF 0.010121 ns (at least 0), u_bridge.hold_rdata[1]$_DFFE_PP_/QN to u_regs.resp_rdata[15]$_DFF_P_/SI
+  setup/shift/SS 0.22937 ns (at least 0), rst_n to extractor_rst$_SDFF_PP1_/D
+  hold/shift/FF 0.010121 ns (at least 0), the same path as in func
+  drop/VDD 1.1076 % (at most 1.4), 7.75 mV at u_previous_round.u_macro (16.771, 155.088)
+  drop/VSS 1.1263 % (at most 1.4), 7.88 mV at g_bank[7].u_bank.u_macro (191.354, 270.576)
+
+Project checks
+--------------
+
+::
+
+  scan shift: 40 chains, longest 680, 712 cycles, 852424 comparisons, 0 mismatches
+  reset: 16 clk and 4 pclk cycles of reset, 300 clk cycles checked, 0 with an unknown control output
+  func slow setup_wns_ps 53.8 (u_bridge.req_write$_DFFE_PP_/D), at least 0
+  func slow insertion_ps 367.0 (g_tile[6].u_tile/g_slot[11].u_slot.boundary_distance[1]$_DFF_P_/CLK), at most 590
+  func slow skew_ps 40.9 (...), at most 100
+  func fast hold_wns_ps 8.5 (g_tile[0].u_tile/g_slot[52].u_slot.boundary_distance[1]$_DFF_P_/SI), at least 0
+  qdec_tile_utilization_pct 52.0% (1982.2 of 3814.3 um2 of rows), limit 52%
+  qdec_top_slvt_pct 0.0% (0 of 22710 cells), limit 28%
+  qdec_top_ir_drop_pct 0.90% at tile g_tile[7].u_tile, VSS, limit 3%
+
+The drop per tile placement is in ``runs/qdec_top_ir_placements.rst``,
+which the run wrote again unchanged, and the BIST lines of the gate
+simulation are in ``runs/qdec_top_bist.rst``.
+
+Views
+-----
+
+``make views`` wrote 41 files (219 MB) into ``build/views``, and the view
+check found every one present and well formed. The timing reports' summary
+lines:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Mode
+     - Setup at SS
+     - Hold at TT
+     - Hold at FF
+   * - tile
+     - func
+     - +127.5 ps
+     - +19.8 ps
+     - +8.5 ps
+   * - tile
+     - shift
+     - +3,671.3 ps
+     - +19.8 ps
+     - +8.5 ps
+   * - top
+     - func
+     - +69.8 ps
+     - +17.0 ps
+     - +10.1 ps
+   * - top
+     - shift
+     - +229.6 ps
+     - +17.0 ps
+     - +10.1 ps
+   * - flat
+     - func
+     - +53.8 ps
+     -
+     - +8.5 ps
+   * - flat
+     - shift
+     - +229.4 ps
+     -
+     - +8.5 ps
+
+No report has a failing endpoint. The tile's setup reads 11.8 ps below
+sign-off's on the same path, because the router's timer adds a delay where
+one net drives two inputs of one cell that switch together, and sign-off's
+timer does not. The other figures agree with sign-off within 0.6 ps.
+
+What was not run
+----------------
+
+- The views' SPEF files are sign-off's extraction, which uses the kit's one
+  set of rules at every corner, so the three files of a level are equal.
+- The hand-off SDCs were read back and timed at the top only, at SS and FF
+  in ``func``.
+- The gate simulations run without cell delays. Timing is judged by
+  sign-off's static checks and the flat timing check.
