@@ -49,14 +49,15 @@ empty.
      - every pin with edge, layer, position and direction
      - the same
    * - timing
+     - setup at SS, hold at TT and FF, both modes, and flat timing across
+       both levels
      - setup at SS, hold at TT and FF, both modes
-     - the same, and flat timing across both levels
    * - IR maps
      - static drop on VDD and VSS at 1.25 times peak power
      - the same
 
-The SRAMs appear in the GDS as the kit's abstract cells, without layout
-inside. The chip's GDS merge must supply their layout. The kit has one set
+The SRAMs appear in the GDS as empty cells with the macros' names, because
+the kit gives them no layout. The chip's GDS merge must supply it. The kit has one set
 of extraction rules, so the three SPEF files of a level are equal, and
 corner differences come from the cell libraries alone. The SDC files are
 written out from the mode constraints and need no other file. Each port
@@ -371,4 +372,4 @@ Open items
 - The top's global route ends with 4 gcell edges one track over their
   adjusted capacity beside the previous-round SRAM. Detailed routing and DRC
   are clean.
-- The hand-off GDS has no layout inside the SRAM cells.
+- The hand-off GDS has empty SRAM cells.
