@@ -373,3 +373,5 @@ Open items
   adjusted capacity beside the previous-round SRAM. Detailed routing and DRC
   are clean.
 - The hand-off GDS has empty SRAM cells.
+- The top's drop analysis treats each tile as one node, so the top's share
+  of the drop is known for each tile, not for each of its M7 landings.
