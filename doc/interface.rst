@@ -308,8 +308,8 @@ is in reset. A read that ends with an error returns 0.
    * - 0x000
      - ``ID``
      - RO
-     - 0x51DC_0140
-     - [31:16] 0x51DC, [15:8] version 1, [7:0] ``SLOTS``
+     - 0x51DC_0240
+     - [31:16] 0x51DC, [15:8] version 2, [7:0] ``SLOTS``
    * - 0x004
      - ``CTRL``
      - WO
@@ -354,6 +354,12 @@ is in reset. A read that ends with an error returns 0.
      - RO
      - 0
      - windows with events closed, wrapping
+   * - 0x024
+     - ``SPLITS``
+     - RO
+     - 0
+     - windows closed by step 4 of the window rules (an event that finds n
+       equal to ``SLOTS``), wrapping
    * - 0x030
      - ``BIST_CTRL``
      - WO
@@ -384,6 +390,13 @@ is in reset. A read that ends with an error returns 0.
      - [7:0] largest round length that tile k reports while it is matching,
        since reset or ``CTRL.CLEAR``
 
+Every counter (``ROWS`` to ``SPLITS``) counts up by one for each event that
+it names and is cleared to 0 by a core reset and by ``CTRL.CLEAR``. A window
+closed by step 4 counts once in ``WINDOWS`` and once in ``SPLITS``. A window
+that step 3, step 5 or a flush closes counts in ``WINDOWS`` alone. ``SPLITS``
+shows how often a patch's events were divided between two windows, so that
+events which would have paired may each have gone to the boundary.
+
 The register file takes a request in one ``clk`` cycle and answers in the
 next. A read returns the values of the first cycle, and a write acts in the
 second, where a BIST start is also decided. ``STATUS.EMPTY`` and the counters
@@ -394,6 +407,11 @@ set does both: the counters clear when the write is served, and the windows
 that the flush closes count after that. Writing ``CTRL`` or ``BIST_CTRL`` with
 no bit set ends OKAY without effect. Counters count in the core domain and the register read
 returns the value at the cycle the request is served.
+
+This document describes version 2 (release 1.1). Version 1 (release 1.0)
+has no ``SPLITS`` register, so a read of 0x024 there ends with
+``apb_pslverr``, and its ``ID`` reads 0x51DC_0140. Everything else is the same
+in both versions. Software tells them apart by the version field of ``ID``.
 
 Memory BIST
 -----------
