@@ -15,6 +15,13 @@ for lib in $CELL_LIBS; do
   lib_args+=(--lib "$lib")
 done
 
+# Macros and hardened blocks are known by their Liberty and compared at
+# their pins.
+for lib in ${EQUIV_MACRO_LIBS:-}; do
+  lib_args+=(--lib "$lib")
+done
+clocks=${EQUIV_CLOCKS:-clk}
+
 # Reference from the RTL, without the scan outputs that the layout adds
 gatesyn ref --top "$top" "${lib_args[@]}" --remove-port scan_out \
   --findings "$folder/in/ref.findings" -o "$folder/in/ref.v" "$@" > "$folder/ref.log" 2>&1
@@ -33,7 +40,7 @@ if grep -qE '^(x|undriven|full_case|parallel_case) ' "$folder/in/ref.findings"; 
   echo "equivalence: the RTL leaves values open, so x in the reference may take any value"
 fi
 
-libs=$(printf "'%s', " $CELL_LIBS)
+libs=$(printf "'%s', " $CELL_LIBS ${EQUIV_MACRO_LIBS:-})
 cat > "$folder/job.yaml" <<JOB
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
@@ -44,7 +51,8 @@ liberty_files: [${libs%, }]
 mode: replace
 golden_x: $golden_x
 coarse_cells: true
-clock: ['clk']
+clock: [$(printf "'%s', " $clocks | sed 's/, $//')]
+$([ "$clocks" = clk ] || echo "control_rule: off")
 constants: {scan_en: 0}
 hints: ['in/stages']
 report_json: 'report.json'

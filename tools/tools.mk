@@ -52,9 +52,9 @@ layout_session = laypnr -no_splash -no_init -exit -threads $(if $(3),$(3),$(SESS
 EQUIV_THREADS = 4
 EQUIV_WALL_S = 1800
 
-# $(call equivalence,top,folder,database,stages,sources)
+# $(call equivalence,top,folder,database,stages,sources[,macro libraries,clocks])
 equivalence = EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL_S=$(EQUIV_WALL_S) CELL_LIBS='$(CELL_LIBS)' \
-  tools/equiv.sh $(1) $(2) $(3) $(4) $(5)
+  EQUIV_MACRO_LIBS='$(6)' EQUIV_CLOCKS='$(7)' tools/equiv.sh $(1) $(2) $(3) $(4) $(5)
 
 # SIMULATION
 
