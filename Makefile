@@ -185,10 +185,11 @@ docs-check:
 	done
 	@echo "documents: $(words $(DOCUMENTS)) read without warnings"
 
-function-check:
+function-check: splits-sources
 	signoff lock
 	signoff run signoff/qdec_top.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/qdec_top_function
 	signoff run signoff/qdec_tile.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/qdec_tile_function
+	signoff run signoff/qdec_top-splits.toml --only lock,design,bench --out $(CI_DIR)/qdec_top_splits_function
 
 # CI
 
@@ -218,13 +219,14 @@ include scripts/views.mk
 
 # SIGN-OFF
 
-# Both levels from a clean checkout, the tile first because the top's level
-# check needs its passing run, then the project's own checks and the
-# hand-off views, which take the flat timing reports from the checks. Every
-# step runs, and the target fails if any of them did. The top runs the
-# tile's sign-off only when no run is newer than the tile's views, so that
-# the whole sequence signs the tile off once.
-.PHONY: signoff top-signoff release
+# Both levels of release 1.0 from a clean checkout, the tile first because
+# the top's level check needs its passing run, then the ECO top of release
+# 1.1, the project's own checks on both tops, and the hand-off views, which
+# take the flat timing reports from the checks. Every step runs, and the
+# target fails if any of them did. A top runs the tile's sign-off only when
+# no run is newer than the tile's views, so that the whole sequence signs
+# the tile off once.
+.PHONY: signoff top-signoff splits-signoff release
 TILE_SIGNOFF_REPORT = build/signoff/qdec_tile/report.json
 .PRECIOUS: $(TILE_SIGNOFF_REPORT)
 
@@ -234,14 +236,17 @@ $(TILE_SIGNOFF_REPORT): $(TILE_VIEWS)/qdec_tile.lef
 top-signoff: top-eco $(TILE_SIGNOFF_REPORT)
 	signoff run signoff/qdec_top.toml $(SIGNOFF_FLAGS)
 
+splits-signoff: splits-eco $(TILE_SIGNOFF_REPORT)
+	signoff run signoff/qdec_top-splits.toml $(SIGNOFF_FLAGS)
+
 signoff:
 	@failed=; \
-	for target in tile-signoff top-signoff checks views; do \
+	for target in tile-signoff top-signoff splits-signoff checks checks-splits views; do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff failed:$$failed"; exit 1; fi
 
 # A release is the same sequence with the release bars, so nothing may be
-# open at either level.
+# open at any level.
 release:
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release

@@ -3,7 +3,7 @@
 # These cover what sign-off does not judge. They read each level's final
 # netlist and parasitics from its sign-off out folder, and its DEF and scan
 # chain order from the flow's results.
-CHECKS = build/checks
+CHECKS ?= build/checks
 TILE_SIGNOFF ?= build/signoff/qdec_tile
 TOP_SIGNOFF ?= build/signoff/qdec_top
 TILE_FINAL_NETLIST ?= $(TILE_SIGNOFF)/layout/final.v
@@ -113,7 +113,7 @@ check-slvt-top:
 	scripts/qdec_check_layout slvt qdec_top $(TOP_FINAL_DEF) $(CHECK_CELL_LEFS) $(CHECK_MACRO_LEFS)
 
 # The tile's own drop is added to the top's drop at each tile placement.
-# The table is written to build/checks, and runs/ keeps the copy for review.
+# The table is written to the checks' folder, and runs/ keeps a copy.
 check-ir:
 	scripts/qdec_check_ir --tile-run $(TILE_SIGNOFF) --top-run $(TOP_SIGNOFF) --top-def $(TOP_FINAL_DEF) \
 	  --table $(CHECKS)/ir_placements.rst
@@ -123,7 +123,7 @@ check-ir:
 # Each map shows one rail of one level at 1.25 times the workload's power,
 # from the level's sign-off run. The tile's map is binned at its row height,
 # which is coarse enough to close the gaps between the cells' supply pins.
-IR_MAPS = build/views/ir
+IR_MAPS = $(VIEWS)/ir
 IR_MAP_LEFS = --lef $(TILE_LEF) --lef $(PLATFORM_DIR)/lef/fakeram7_64x28.lef --lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
 
 .PHONY: ir-maps
@@ -135,3 +135,21 @@ ir-maps:
 	  scripts/qdec_ir_map --run $(TILE_SIGNOFF) --rail $$rail --def $(TILE_FINAL_DEF) --bin 0.27 --height 640 \
 	    --out $(IR_MAPS)/qdec_tile_$$rail.png || exit 1; \
 	done
+
+# RELEASE 1.1
+
+# The ECO top takes the same checks as the released one, on its own
+# netlist, chain record, layout and sign-off run. The tile is unchanged, so
+# its checks are not repeated.
+SPLITS_CHECK_SETTINGS = CHECKS=build/checks/splits TOP_SIGNOFF=build/signoff/qdec_top-splits \
+  TOP_FINAL_DEF=$(SPLITS_RESULTS)/6_final.def TOP_CHAINS=$(SPLITS_RESULTS)/scan_chains.txt
+SPLITS_CHECK_TARGETS = check-scan-top check-reset-top check-flat-timing check-slvt-top check-ir
+
+.PHONY: checks-splits
+
+checks-splits:
+	@failed=; \
+	for target in $(SPLITS_CHECK_TARGETS); do \
+	  $(MAKE) --no-print-directory $$target $(SPLITS_CHECK_SETTINGS) || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "checks of the ECO top failed:$$failed"; exit 1; fi

@@ -3,22 +3,28 @@
 # The views are taken from the final layouts, the sign-off runs and the flat
 # timing as they stand. No rule here names a layout result as a
 # prerequisite, so that a views run never starts a layout stage.
-VIEWS = build/views
+#
+# The top's views come from one of its layouts: the ECO top of release 1.1
+# by default, or the release 1.0 top with make views-1.0. The variables
+# below name that layout, its sign-off run and its flat timing.
+VIEWS ?= build/views
 VIEW_TILE = $(VIEWS)/qdec_tile
 VIEW_TOP = $(VIEWS)/qdec_top
 VIEW_TIMING = $(VIEWS)/timing
-VIEW_WORK = build/checks/views
+VIEW_WORK = $(CHECKS)/views
 VIEW_SIGNOFF = build/signoff
+VIEW_TOP_RESULTS ?= $(TOP_ECO_RESULTS)
+VIEW_TOP_SIGNOFF ?= $(TOP_SIGNOFF)
 VIEW_CORNERS = SS TT FF
 VIEW_MODES = func shift
-VIEW_FLAT_REPORTS = $(foreach mode,$(VIEW_MODES),$(foreach corner,slow fast,build/checks/flat_timing/$(mode)_$(corner)/paths.rpt))
+VIEW_FLAT_REPORTS = $(foreach mode,$(VIEW_MODES),$(foreach corner,slow fast,$(CHECKS)/flat_timing/$(mode)_$(corner)/paths.rpt))
 
 VIEW_INPUTS = \
   $(foreach kind,lef gds v pin_order,$(TILE_VIEWS)/qdec_tile.$(kind)) \
   $(foreach corner,slow typ fast,$(TILE_VIEWS)/qdec_tile_$(corner).lib) \
-  $(foreach kind,gds odb v,$(TOP_ECO_RESULTS)/6_final.$(kind)) $(TOP_ECO_RESULTS)/qdec_top.pin_order \
-  $(foreach level,qdec_tile qdec_top,$(VIEW_SIGNOFF)/$(level)/layout/final.v \
-    $(foreach corner,$(VIEW_CORNERS),$(VIEW_SIGNOFF)/$(level)/parasitics/$(corner).spef)) \
+  $(foreach kind,gds odb v,$(VIEW_TOP_RESULTS)/6_final.$(kind)) $(VIEW_TOP_RESULTS)/qdec_top.pin_order \
+  $(foreach run,$(VIEW_SIGNOFF)/qdec_tile $(VIEW_TOP_SIGNOFF),$(run)/layout/final.v \
+    $(foreach corner,$(VIEW_CORNERS),$(run)/parasitics/$(corner).spef)) \
   $(foreach mode,$(VIEW_MODES),constraints/qdec_tile_$(mode).sdc constraints/qdec_top_$(mode).sdc) \
   $(TOP_RAM_LIBS) $(VIEW_FLAT_REPORTS)
 
@@ -33,10 +39,17 @@ view_corner = $(word 3,$(subst -, ,$*))
 view_check = $(word 4,$(subst -, ,$*))
 view_library_corner = $(if $(filter SS,$(view_corner)),slow,$(if $(filter TT,$(view_corner)),typ,fast))
 view_name = $(view_level)_$(view_mode)_$(view_corner)_$(view_check)
+view_run = $(if $(filter qdec_top,$(view_level)),$(VIEW_TOP_SIGNOFF),$(VIEW_SIGNOFF)/qdec_tile)
 
-.PHONY: views views-inputs views-files views-timing $(VIEW_SESSIONS)
+.PHONY: views views-1.0 views-build views-inputs views-files views-timing $(VIEW_SESSIONS)
 
-views: ir-maps views-timing
+views:
+	$(MAKE) --no-print-directory views-build $(SPLITS_CHECK_SETTINGS) VIEW_TOP_RESULTS=$(SPLITS_RESULTS)
+
+views-1.0:
+	$(MAKE) --no-print-directory views-build VIEWS=build/views_1_0
+
+views-build: ir-maps views-timing
 	scripts/qdec_check_views $(VIEWS)
 
 # A flat report older than either sign-off run's parasitics describes an
@@ -47,7 +60,7 @@ views-inputs:
 	  [ -s $$input ] || missing="$$missing $$input"; \
 	done; \
 	for report in $(VIEW_FLAT_REPORTS); do \
-	  for parasitics in $(VIEW_SIGNOFF)/qdec_tile/parasitics/SS.spef $(VIEW_SIGNOFF)/qdec_top/parasitics/SS.spef; do \
+	  for parasitics in $(VIEW_SIGNOFF)/qdec_tile/parasitics/SS.spef $(VIEW_TOP_SIGNOFF)/parasitics/SS.spef; do \
 	    [ ! -s $$report ] || [ $$report -nt $$parasitics ] || missing="$$missing $$report"; \
 	  done; \
 	done; \
@@ -66,12 +79,12 @@ views-files: views-inputs
 	for corner in slow typ fast; do cp $(TILE_VIEWS)/qdec_tile_$$corner.lib $(VIEW_TILE)/; done
 	for corner in $(VIEW_CORNERS); do \
 	  cp $(VIEW_SIGNOFF)/qdec_tile/parasitics/$$corner.spef $(VIEW_TILE)/qdec_tile_$$corner.spef; \
-	  cp $(VIEW_SIGNOFF)/qdec_top/parasitics/$$corner.spef $(VIEW_TOP)/qdec_top_$$corner.spef; \
+	  cp $(VIEW_TOP_SIGNOFF)/parasitics/$$corner.spef $(VIEW_TOP)/qdec_top_$$corner.spef; \
 	done
-	cp $(TOP_ECO_RESULTS)/6_final.gds $(VIEW_TOP)/qdec_top.gds
-	cp $(TOP_ECO_RESULTS)/6_final.v $(VIEW_TOP)/qdec_top.v
-	cp $(TOP_ECO_RESULTS)/qdec_top.pin_order $(VIEW_TOP)/
-	VIEW_DATABASE=$(TOP_ECO_RESULTS)/6_final.odb VIEW_LEF=$(VIEW_TOP)/qdec_top.lef \
+	cp $(VIEW_TOP_RESULTS)/6_final.gds $(VIEW_TOP)/qdec_top.gds
+	cp $(VIEW_TOP_RESULTS)/6_final.v $(VIEW_TOP)/qdec_top.v
+	cp $(VIEW_TOP_RESULTS)/qdec_top.pin_order $(VIEW_TOP)/
+	VIEW_DATABASE=$(VIEW_TOP_RESULTS)/6_final.odb VIEW_LEF=$(VIEW_TOP)/qdec_top.lef \
 	  $(call layout_session,scripts/qdec_views_abstract.tcl,$(VIEW_WORK)/qdec_top_abstract.log)
 
 # TIMING
@@ -82,7 +95,7 @@ views-timing: views-files
 	$(MAKE) --no-print-directory -j2 $(VIEW_SESSIONS)
 	for mode in $(VIEW_MODES); do \
 	  for corner in slow fast; do \
-	    cp build/checks/flat_timing/$${mode}_$$corner/paths.rpt $(VIEW_TIMING)/flat_$${mode}_$$corner.rpt; \
+	    cp $(CHECKS)/flat_timing/$${mode}_$$corner/paths.rpt $(VIEW_TIMING)/flat_$${mode}_$$corner.rpt; \
 	  done; \
 	done
 
@@ -92,8 +105,8 @@ views-timing: views-files
 $(VIEW_SESSIONS): view-timing-%:
 	VIEW_LEVEL=$(view_level) VIEW_MODE=$(view_mode) VIEW_CORNER=$(view_corner) VIEW_CHECK=$(view_check) \
 	VIEW_WORK=$(VIEW_WORK)/$(view_name) PLATFORM_DIR=$(PLATFORM_DIR) \
-	VIEW_NETLIST=$(VIEW_SIGNOFF)/$(view_level)/layout/final.v \
-	VIEW_SPEF=$(VIEW_SIGNOFF)/$(view_level)/parasitics/$(view_corner).spef \
+	VIEW_NETLIST=$(view_run)/layout/final.v \
+	VIEW_SPEF=$(view_run)/parasitics/$(view_corner).spef \
 	VIEW_MACRO_LIBS='$(if $(filter qdec_top,$(view_level)),$(VIEW_TILE)/qdec_tile_$(view_library_corner).lib $(TOP_RAM_LIBS))' \
 	VIEW_REPORT=$(VIEW_TIMING)/$(view_name).rpt \
 	$(if $(filter setup,$(view_check)),VIEW_SDC=$(VIEWS)/$(view_level)/$(view_level)_$(view_mode).sdc) \

@@ -101,6 +101,7 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_DIR)/digest/final
 	$(call layout,$(TOP_CONFIG),$(TOP_DIR),do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
 
 include flow/qdec_top/eco.mk
+include flow/qdec_top/splits.mk
 
 # TOP CHECKS
 
