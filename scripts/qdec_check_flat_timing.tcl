@@ -93,6 +93,35 @@ foreach {side name} {max setup min hold} {
   set endpoint [expr {$path eq "" ? "none" : [get_full_name [$path pin]]}]
   puts $result [format "%s_wns_ps %.1f %s" $name $slack $endpoint]
 }
+# The worst path through each interface's ports, for the port budget rows
+# of the targets table. A group that the mode leaves untimed says so. Each
+# search is read at once, because the next one reuses the paths' memory.
+foreach {group pattern} {syndrome syn_* correction cor_* apb apb_* scan scan_*} {
+  set inputs [get_ports -quiet $pattern -filter "direction == input"]
+  set outputs [get_ports -quiet $pattern -filter "direction == output"]
+  foreach {side name} {max setup min hold} {
+    set worst ""
+    foreach {option ports} [list -from $inputs -to $outputs] {
+      if {[llength $ports] == 0} {
+        continue
+      }
+      foreach path [find_timing_paths $option $ports -path_delay $side -group_path_count 1] {
+        set slack [get_property $path slack]
+        if {$worst eq "" || $slack < [lindex $worst 0]} {
+          set worst [list $slack [get_full_name [get_property $path startpoint]] \
+            [get_full_name [get_property $path endpoint]]]
+        }
+      }
+    }
+    if {$worst eq ""} {
+      puts $result "port_untimed $group $name"
+    } else {
+      puts $result [format "port_%s_ps %.1f %s %s to %s" $name [lindex $worst 0] $group \
+        [lindex $worst 1] [lindex $worst 2]]
+    }
+  }
+}
+
 report_checks -path_delay max -group_path_count 5 -digits 1 > $work/setup.rpt
 report_checks -path_delay min -group_path_count 5 -digits 1 > $work/hold.rpt
 
