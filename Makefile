@@ -209,7 +209,9 @@ picture = QT_QPA_PLATFORM=offscreen PICTURE_RESOLUTION=0.15 PICTURE_DEF=$(1) PIC
 .PHONY: pictures
 pictures: $(TILE_RESULTS)/6_final.def
 	$(call picture,$(TILE_RESULTS)/6_final.def,doc/images/qdec_tile.png)
-	if [ -f $(TOP_ECO_RESULTS)/6_final.def ]; then \
+	if [ -f $(SPLITS_RESULTS)/6_final.def ]; then \
+	  $(call picture,$(SPLITS_RESULTS)/6_final.def,doc/images/qdec_top.png,$(TOP_TILE_VIEWS)/qdec_tile.lef); \
+	elif [ -f $(TOP_ECO_RESULTS)/6_final.def ]; then \
 	  $(call picture,$(TOP_ECO_RESULTS)/6_final.def,doc/images/qdec_top.png,$(TOP_TILE_VIEWS)/qdec_tile.lef); \
 	else \
 	  $(call picture,$(TOP_RESULTS)/3_5_place_dp.def,doc/images/qdec_top.png,$(TOP_TILE_VIEWS)/qdec_tile.lef); \
@@ -250,3 +252,16 @@ signoff:
 # open at any level.
 release:
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
+
+# The ECO's added cells, highlighted on the upper half of the ECO top,
+# where the register file and the pulse's wire lie.
+SPLITS_REPORT = build/qdec_top/reports/asap7/qdec_top/splits/6_0_splits.rpt
+
+.PHONY: splits-picture
+splits-picture: $(SPLITS_RESULTS)/6_final.gds
+	sed -n '/^ADDED CELLS/,/^REMOVED CELLS/{/CELLS/d;s/^ *\([^ ]*\) .*/\1/p}' $(SPLITS_REPORT) > $(SPLITS_DIR)/added_cells.txt
+	QT_QPA_PLATFORM=offscreen PICTURE_RESOLUTION=0.2 PICTURE_DEF=$(SPLITS_RESULTS)/6_final.def \
+	  PICTURE_PNG=doc/images/qdec_top_splits.png PICTURE_CELLS=$(SPLITS_DIR)/added_cells.txt \
+	  PICTURE_AREA='0 150 196.4 313.5' PICTURE_LEFS='$(PICTURE_LEFS) $(TOP_TILE_VIEWS)/qdec_tile.lef' \
+	  openroad -gui -exit -no_splash scripts/qdec_eco_picture.tcl > $(SPLITS_DIR)/picture.log 2>&1 \
+	  || { tail -5 $(SPLITS_DIR)/picture.log; exit 1; }

@@ -440,3 +440,44 @@ multi          eight patches interleaved with sparse random flips,
 
 The counters on the last line assume that the correction stream drains
 completely.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the ``SPLITS`` counter at 0x024 and sets the ``ID``
+version to 2. A window that closes because an event finds it full divides a
+patch's events between two windows, and software had no way to see how
+often that happens. Version 1 (release 1.0) lacks the register. Nothing
+else changes: ports, the correction stream, the other registers and every
+timing rule are those of release 1.0.
+
+The change is small in logic:
+
+- The extractor registers one more counter step, ``count_split``, in the
+  cycle after the row stage finds that a row splits (rule 4). A row splits
+  at most once, so one step counts one window.
+- The register file has a sixth 32-bit counter, cleared by a core reset and
+  by ``CTRL.CLEAR`` like the others, and 0x024 in its read decode. The
+  ``ID`` constant changes in bits [9:8].
+
+The pulse runs from the west strip to the north strip like the other counter
+steps, and leaves the extractor from a register as they do. On the ECO
+layout that path has 289 ps of setup slack at the slow corner, against
+205 ps for ``count_window`` on the same route, so it needs no register on
+the way.
+
+Because release 1.0 was handed off, 1.1 is an ECO on the released routed top
+and not a new layout. The frozen RTL and testbench stay as released, and
+the change is a pair of patches in ``eco/``, applied to a copy under
+``build/splits``. The patched RTL goes through the release's synthesis
+script. A cone copy then compares the released netlist with the new one at
+every register input, macro input and output port, and copies the cone of
+each changed endpoint and each new register into the routed database. A net
+whose function the released layout already has is reused. An endpoint is
+changed when its new cone reads a register that the layout lacks, or when
+the two functions differ. They are compared over every combination of
+inputs where the cone has at most 20 inputs, and over 8,192 drawn patterns
+where it has more, so a difference in a large cone can be missed there.
+The equivalence proof of the whole ECO netlist with the patched RTL closes
+that gap.
+The tile is unchanged, so the ECO covers the top only.
