@@ -11,8 +11,10 @@ specified in *Verbena-QDEC interface* and the design in *Verbena-QDEC
 specification*. These notes give what the chip team needs to place, clock,
 power and test the block.
 
-Unless a line names another run, the figures come from the release run of
-commit 217a1f9 (``runs/release.rst``). The SRAMs are
+These notes describe release 1.1, the ECO top that adds the ``SPLITS``
+counter to the routed top of release 1.0. Its outline, pins, grid and clock
+tree are those of release 1.0. Unless a line names another run, the figures
+come from the release 1.1 run (``runs/release.rst``). The SRAMs are
 abstract models with a typical timing view only. Every figure that rests on
 them (timing into and out of the SRAMs, their power and the drop near them)
 is an estimate, and is marked so below.
@@ -20,9 +22,10 @@ is an estimate, and is marked so below.
 Views
 -----
 
-``make views`` writes the hand-off views into ``build/views`` from the final
-databases and the sign-off runs, and checks that every file is there and not
-empty.
+``make views`` writes the hand-off views into ``build/views`` from the ECO
+top, the tile and their sign-off runs, and checks that every file is there
+and not empty. ``make views-1.0`` writes those of release 1.0 into
+``build/views_1_0``.
 
 .. list-table::
    :header-rows: 1
@@ -160,28 +163,27 @@ registers see, because the port budgets below count from that arrival.
      - TT
      - FF
    * - ``clk``, mean at the block's registers
-     - 308.0
-     - 230.3
-     - 186.5
-   * - ``clk``, registers on the stream ports
-     - within 5.4 of the mean
-     - within 5.1
-     - within 5.6
+     - 308.6
+     - 230.7
+     - 186.8
+   * - ``clk``, registers on the ports
+     - within 8.1 of the mean
+     - within 8.0
+     - within 6.7
    * - ``clk``, latest register (inside a tile)
-     - 367.0
+     - 371.2
      -
-     - 226.0
+     - 229.0
    * - ``pclk``, mean at the block's registers
-     - 309.9
-     - 232.6
-     - 189.1
+     - 310.9
+     - 233.3
+     - 189.7
 
 The chip's tree should therefore reach the ingest block's output registers
 and the qubit-control block's input registers about 308 ps (SS) after it
 reaches the ``clk`` pin, so that the stream registers on both sides of each
-boundary are balanced. Across both levels the skew is 40.9 ps at SS and
-31.0 ps at FF (``make check-flat-timing``). The clock-pin slew is 36.9 ps at
-TT.
+boundary are balanced. Across both levels the skew is 44.9 ps at SS and
+33.9 ps at FF (``make checks-splits``). The clock-pin slew is 44.0 ps at TT.
 
 Resets
 ------
@@ -290,9 +292,19 @@ shifted in.
      - 680
      - ``clk``
      - as shifted in
-   * - 32 to 38
+   * - 32
+     - top, ``clk`` domain
+     - 564
+     - ``clk``
+     - as shifted in
+   * - 33, 34, 36 to 38
      - top, ``clk`` domain
      - 563
+     - ``clk``
+     - inverted
+   * - 35
+     - top, ``clk`` domain
+     - 595
      - ``clk``
      - inverted
    * - 39
@@ -313,7 +325,8 @@ not scanned. The test protocol is:
 
 Shift and capture at 10 ns are timed in the ``shift`` mode, with ``scan_en``
 left free. A shift simulation of the final netlists passes a sequence through
-every chain with no wrong bit (``make check-scan``).
+every chain with no wrong bit (``make checks-splits``, with the chain order
+traced from the ECO's netlist).
 
 Memory BIST
 -----------
@@ -356,7 +369,7 @@ simulation.
    * - top logic and clock tree
      - 8.3 mW
    * - ``qdec_top``
-     - 54.9 mW
+     - 55.0 mW
 
 The SRAM figure comes from the kit's Liberty, which charges 1.345 pJ on every
 clock edge whether the macro is accessed or not. The specification's estimate

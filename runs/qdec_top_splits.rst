@@ -154,7 +154,15 @@ an old counter path beside the new cells, 2.2 ps below the released worst.
 The clock-pin slew rose because the new flops joined the nearest leaf nets
 of the register file's tree, which the ECO does not rebuild. Sign-off counts
 2,097 rerouted nets against the stage's 1,321, since the detailed router also
-reroutes neighbours of the nets it takes anew, and wire grew by 5.3%.
+reroutes neighbours of the nets it takes anew, and wire grew by 5.3%. The
+incremental global route counts the released detailed wires against its
+reduced capacity and reports 699 gcell edges over it by 830 tracks, all with
+free tracks; it then reroutes the nets around them. Detailed routing ended
+with no violation::
+
+  [INFO GRT-0752] Incremental routing of 1294 nets left an overflow of 1124. Rerouting them with the nets around the congestion, in up to 3 passes.
+  [INFO GRT-9010] 699 gcell edges exceed the adjusted capacity by 830 tracks; all have free tracks.
+  [INFO DRT-0199]   Number of violations = 0.
 
 Checks
 ------

@@ -1,5 +1,81 @@
-Release 1.0
+Release 1.1
 ===========
+
+Release 1.1 is commit 7df772b. We cloned it into a new folder with an empty
+build folder and ran ``make release``. It rebuilt both levels of release 1.0
+from RTL to GDS, the closure ECO included, then the release 1.1 ECO on the
+routed top, and signed off the tile, the released top and the ECO top with
+the release bars. It then ran the project's checks on both tops and built the
+hand-off views from the ECO top::
+
+  SIGNOFF PASS qdec_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+  SIGNOFF PASS qdec_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  SIGNOFF PASS qdec_top-splits: 31 passed; not applicable: antenna, rebuilt, faults
+  views: 41 files, 0 faults
+
+The three reports carry ``"release": true`` and an empty list of checks not
+run. The record check compared 35, 36 and 40 figures with
+``runs/signoff.csv``. ``signoff/pending`` is empty. The tile's and the
+released top's figures equal those of release 1.0 below, and the ECO's
+stage gave the same changes as in its record (``runs/qdec_top_splits.rst``)::
+
+  splits: 660 cells added, 358 removed, 0 resized, 0 moved, 1321 nets rerouted
+
+``make release`` ended with exit status 0 after 55.0 minutes on eight layout
+threads, against 34.6 for release 1.0. The ECO stage, the third sign-off
+run and the second set of checks took the difference.
+
+CI (``.ci/run`` in another fresh clone of 7df772b, empty HOME) passed in
+17.0 minutes, with the patched bench under ``qdec_top-splits``::
+
+  SIGNOFF PARTIAL qdec_top-splits (not signed off): 3 passed; not run: ...
+
+Sign-off of the ECO top
+-----------------------
+
+::
+
+  setup/func/SS 0.067025 ns (at least 0), u_regs.count[97]$_DFFE_PP_/QN to u_regs.count[127]$_DFFE_PP_/D
+  hold/func/FF 0.010071 ns (at least 0), u_bridge.hold_rdata[1]$_DFFE_PP_/QN to u_regs.resp_rdata[15]$_DFF_P_/SI
+  setup/shift/SS 0.21125 ns (at least 0), rst_n to extractor_rst$_SDFF_PP1_/D
+  hold/shift/FF 0.010071 ns (at least 0), the same path as in func
+  drop/VDD 1.1079 % (at most 1.4), 7.75 mV at u_previous_round.u_macro (16.771, 155.088)
+  drop/VSS 1.1273 % (at most 1.4), 7.89 mV at g_bank[7].u_bank.u_macro (191.354, 270.576)
+  goals cells_moved 0 (at most 0), cells_added 660 (at most 756)
+  frozen: ports, pins, pin_order, outline, placement and clock_tree unchanged but for the listed cells
+
+The bench's 11 runs passed on the patched RTL, on its synthesis and on the
+ECO netlist (gate simulation from three random starts and from all ones),
+the ``bist`` run among them. Coverage was 100% of lines and branches, and
+the mutants 29 of 30 over all modules and 20 of 20 in control logic.
+
+Project checks on the ECO top
+-----------------------------
+
+``make checks-splits`` ran the checks of release 1.0 on the ECO top's own
+netlist, chain record (traced from that netlist), layout and sign-off run::
+
+  scan shift: 40 chains, longest 680, 712 cycles, 853480 comparisons, 0 mismatches
+  reset: 16 clk and 4 pclk cycles of reset, 300 clk cycles checked, 0 with an unknown control output
+  func slow setup_wns_ps 49.8 (u_bridge.req_write$_DFFE_PP_/D), at least 0
+  func slow insertion_ps 371.2 (g_tile[6].u_tile/g_slot[11].u_slot.boundary_distance[1]$_DFF_P_/CLK), at most 590
+  func slow skew_ps 44.9 (...), at most 100
+  func fast hold_wns_ps 8.5 (g_tile[5].u_tile/g_slot[52].u_slot.boundary_distance[1]$_DFF_P_/SI), at least 0
+  qdec_top_slvt_pct 0.0% (0 of 23012 cells), limit 28%
+  qdec_top_ir_drop_pct 0.90% at tile g_tile[7].u_tile, VSS, limit 3%
+
+The shift simulation compared 1,056 more bits than on the released top, for
+the 33 new flops. Flat setup fell from +53.8 to +49.8 ps and the latest
+flop arrival rose from 367.0 to 371.2 ps, both at the new flops' clock
+leaves in the register file. ``make views`` built the views from the ECO
+top. Its top timing reports read setup +67.1 ps at SS and hold +10.1 ps at
+FF in ``func``, and setup +211.5 ps in ``shift``, within 0.2 ps of
+sign-off, with no failing endpoint.
+
+The drop per tile placement is in ``runs/qdec_top_splits_ir_placements.rst``.
+
+Release 1.0
+-----------
 
 Release 1.0 is commit 217a1f9. We cloned it into a new folder with an empty
 build folder and ran ``make release``, which is ``make signoff`` with
@@ -28,7 +104,7 @@ CI (``.ci/run`` in another fresh clone of 217a1f9, empty HOME) passed in
     check: tile g_tile[5].u_tile VDD straps at 0.736 um miss its M6 VDD pins
 
 Sign-off
---------
+~~~~~~~~
 
 Tile::
 
@@ -47,7 +123,7 @@ Top::
   drop/VSS 1.1263 % (at most 1.4), 7.88 mV at g_bank[7].u_bank.u_macro (191.354, 270.576)
 
 Project checks
---------------
+~~~~~~~~~~~~~~
 
 ::
 
@@ -66,7 +142,7 @@ which the run wrote again unchanged, and the BIST lines of the gate
 simulation are in ``runs/qdec_top_bist.rst``.
 
 Views
------
+~~~~~
 
 ``make views`` wrote 41 files (219 MB) into ``build/views``, and the view
 check found every one present and well formed. The timing reports' summary
@@ -117,7 +193,7 @@ one net drives two inputs of one cell that switch together, and sign-off's
 timer does not. The other figures agree with sign-off within 0.6 ps.
 
 What was not run
-----------------
+~~~~~~~~~~~~~~~~
 
 - The views' SPEF files are sign-off's extraction, which uses the kit's one
   set of rules at every corner, so the three files of a level are equal.

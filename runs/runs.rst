@@ -208,3 +208,35 @@ of the core.
      - 4 edges by one track (top)
      - 0
      - tile 1,982.2 um2 (52.0%), top 38,798.1 um2 (64.0%)
+   * - top, qdec_top_splits, first ECO run
+     - GDS, the stage's own extraction
+     - -49.3 ps
+     - -154.0 ps
+     - +10.5 ps
+     - not recorded
+     - 0
+     - not recorded
+   * - top, qdec_top_splits, second ECO run
+     - GDS, the stage's own extraction
+     - +49.7 ps
+     - 0
+     - +10.5 ps
+     - not recorded
+     - 0
+     - not recorded
+   * - top, qdec_top_splits, third ECO run, kept
+     - whole sign-off run of ``qdec_top-splits``
+     - +67.0 ps
+     - 0
+     - +10.1 ps (FF, both modes)
+     - 699 edges over adjusted capacity, all with free tracks
+     - 0
+     - 3,262.0 um2 (64.1%)
+   * - all levels, release 1.1, make release on a clean checkout of 7df772b
+     - whole sign-off runs with the release bars, checks on both tops and views
+     - tile +139.3 ps, top +69.2 ps, ECO top +67.0 ps
+     - 0
+     - tile +8.5 ps, top +10.1 ps, ECO top +10.1 ps
+     - as in the runs above
+     - 0
+     - ECO top 3,262.0 um2 (64.1%)
