@@ -102,6 +102,7 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_DIR)/digest/final
 
 include flow/qdec_top/eco.mk
 include flow/qdec_top/splits.mk
+include flow/qdec_top/spine.mk
 
 # TOP CHECKS
 
