@@ -87,11 +87,22 @@ set_propagated_clock [all_clocks]
 set result [open $work/result.txt w]
 puts $result "session $mode $corner"
 puts $result [format "unannotated_pct %.2f %d of %d drivers" [expr {100.0 * $unannotated_drivers / $drivers}] $unannotated_drivers $drivers]
+# The worst slack is labelled with the worst path over every path group:
+# the search returns one path a group, and the lowest of them is taken.
 foreach {side name} {max setup min hold} {
   set slack [sta::time_sta_ui [sta::worst_slack_cmd $side]]
-  set path [lindex [find_timing_paths -path_delay $side -group_path_count 1] 0]
-  set endpoint [expr {$path eq "" ? "none" : [get_full_name [$path pin]]}]
-  puts $result [format "%s_wns_ps %.1f %s" $name $slack $endpoint]
+  set worst ""
+  foreach path [find_timing_paths -path_delay $side -group_path_count 1] {
+    set path_slack [get_property $path slack]
+    if {$worst eq "" || $path_slack < [lindex $worst 0]} {
+      set worst [list $path_slack [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    }
+  }
+  if {$worst eq ""} {
+    puts $result [format "%s_wns_ps %.1f none" $name $slack]
+  } else {
+    puts $result [format "%s_wns_ps %.1f %s to %s" $name $slack [lindex $worst 1] [lindex $worst 2]]
+  }
 }
 # The worst path through each interface's ports, for the port budget rows
 # of the targets table. A group that the mode leaves untimed says so. Each
@@ -122,8 +133,10 @@ foreach {group pattern} {syndrome syn_* correction cor_* apb apb_* scan scan_*} 
   }
 }
 
-report_checks -path_delay max -group_path_count 5 -digits 1 > $work/setup.rpt
-report_checks -path_delay min -group_path_count 5 -digits 1 > $work/hold.rpt
+# Sorted by slack, so that the first path of each is the one that the
+# worst slack above names.
+report_checks -path_delay max -group_path_count 5 -sort_by_slack -digits 1 > $work/setup.rpt
+report_checks -path_delay min -group_path_count 5 -sort_by_slack -digits 1 > $work/hold.rpt
 
 # HAND-OFF REPORT
 
@@ -196,6 +209,30 @@ foreach tile $tiles {
   }
   puts $result [format "tile_pin_arrival_ps %.1f %s" $entry $tile]
   puts $result [format "tile_insertion_ps %.1f %s %s" [expr {[lindex $tile_latest 0] - $entry}] $tile [lindex $tile_latest 1]]
+}
+
+# NET FIGURES
+
+# Where FLAT_NETS names a file of top-level nets, one a line, the slew at
+# each net's driver and the worst slew at its loads go into nets.txt for
+# the record. They are not judged here.
+if {[info exists ::env(FLAT_NETS)] && $::env(FLAT_NETS) ne ""} {
+  set source [open $::env(FLAT_NETS)]
+  set names [split [string trim [read $source]] \n]
+  close $source
+  set figures [open $work/nets.txt w]
+  foreach name $names {
+    set net [get_nets $name]
+    set drivers [get_pins -of_objects $net -filter "direction == output"]
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    if {[llength $drivers] != 1 || [llength $loads] == 0} {
+      error "flat timing: net $name has [llength $drivers] drivers and [llength $loads] loads"
+    }
+    set load_slew [tcl::mathfunc::max {*}[lmap pin $loads {get_property $pin slew_max}]]
+    puts $figures [format "%s driver_slew_ps %.1f load_slew_ps %.1f driver_arrival_ps %.1f" $name \
+      [get_property $drivers slew_max] $load_slew [arrival $drivers]]
+  }
+  close $figures
 }
 
 puts $result "complete [llength $core_sinks] registers [llength $macro_clocks] macros"
