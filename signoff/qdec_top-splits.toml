@@ -14,6 +14,11 @@ gds = "build/qdec_top/results/asap7/qdec_top/splits/6_final.gds"
 # what it may do: no cell of the released top moves, and it adds no more
 # cells than the changed registers' cones hold in the new synthesis (605),
 # with a quarter on top for repair buffers.
+#
+# The except list below is printed by 'make splits-frozen-except' from the
+# ECO stage's report (6_0_splits.rpt): the registers that the stage added,
+# which clock_tree counts, and the cells that it removed, which placement
+# counts. It was copied here from that output.
 [frozen]
 start = "build/qdec_top/results/asap7/qdec_top/eco/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]

@@ -83,3 +83,15 @@ $(SPLITS_RESULTS)/6_final.gds: $(SPLITS_DIR)/digest/eco
 .PHONY: splits-equiv
 splits-equiv: $(SPLITS_RESULTS)/6_final.gds
 	@$(call equivalence,qdec_top,$(SPLITS_DIR)/equiv,$(SPLITS_RESULTS)/6_final.odb,$(SPLITS_DIR)/synth/stages,$(SPLITS_RTL),$(abspath $(TOP_MACRO_LIBS)),clk pclk)
+
+# FROZEN EXCEPTIONS
+
+# The except list of [frozen] in signoff/qdec_top-splits.toml, printed from
+# the stage's report: the registers that the stage added, which the clock
+# tree check counts, and the cells that it removed, which the placement
+# check counts, in the report's order and without the database's escapes.
+.PHONY: splits-frozen-except
+splits-frozen-except: $(SPLITS_RESULTS)/6_final.gds
+	@awk '/^ADDED CELLS/ { part = "added"; next } /^REMOVED CELLS/ { part = "removed"; next } /^[A-Z]/ { part = ""; next } \
+	  part == "added" && $$2 ~ /^(SDF|DFF)/ { print $$1 } part == "removed" { print $$1 }' \
+	  $(TOP_DIR)/reports/asap7/qdec_top/splits/6_0_splits.rpt | sed 's/\\//g; s/.*/  "&",/'
