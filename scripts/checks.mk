@@ -92,7 +92,7 @@ $(FLAT_SESSIONS): flat-timing-%:
 	CHECK_WORK=$(CHECKS)/flat_timing/$* PLATFORM_DIR=$(PLATFORM_DIR) \
 	CHECK_TILE_NETLIST=$(TILE_FINAL_NETLIST) CHECK_TOP_NETLIST=$(TOP_FINAL_NETLIST) \
 	CHECK_TILE_SPEF=$(TILE_SIGNOFF)/parasitics/$(if $(findstring slow,$*),SS,FF).spef \
-	CHECK_TOP_SPEF=$(TOP_SIGNOFF)/parasitics/$(if $(findstring slow,$*),SS,FF).spef \
+	CHECK_TOP_SPEF=$(TOP_SIGNOFF)/parasitics/$(if $(findstring slow,$*),SS,FF).spef FLAT_NETS=$(FLAT_NETS) \
 	  sta -no_splash -exit scripts/qdec_check_flat_timing.tcl > $(CHECKS)/flat_timing/$*.log 2>&1 \
 	  || { tail -20 $(CHECKS)/flat_timing/$*.log; exit 1; }
 
@@ -153,3 +153,41 @@ checks-splits:
 	  $(MAKE) --no-print-directory $$target $(SPLITS_CHECK_SETTINGS) || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "checks of the ECO top failed:$$failed"; exit 1; fi
+
+# SPINE RULE
+
+# The spine nets of a routed top must carry the spine's rule, and their
+# wires on the rule's layers must keep its width and spacing. SPINE_CHECK_DB
+# names the database; the release 1.1 top, which has no rule, fails it.
+SPINE_CHECK_DB ?= $(SPINE_RESULTS)/6_final.odb
+SPINE_CELL = $(shell sed -n 's/^export CLOCK_SPINE_CELL = //p' flow/qdec_top/config.mk)
+SPINE_TAPER_UM = 1.0
+
+.PHONY: check-spine
+
+check-spine:
+	rm -rf $(CHECKS)/spine && mkdir -p $(CHECKS)/spine
+	CHECK_DB=$(SPINE_CHECK_DB) CHECK_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	CHECK_LAYERS='$(SPINE_LAYERS)' CHECK_RULE=$(SPINE_RULE) CHECK_CELL=$(SPINE_CELL) \
+	CHECK_TAPER_UM=$(SPINE_TAPER_UM) CHECK_REPORT=$(CHECKS)/spine/spine.rpt CHECK_SCRIPTS=flow/qdec_top \
+	  $(call layout_session,scripts/qdec_check_spine.tcl,$(CHECKS)/spine/check.log)
+	@tail -1 $(CHECKS)/spine/spine.rpt
+
+# RELEASE 1.2
+
+# The metal-only ECO top takes the same checks on its own sign-off run and
+# layout. Its netlist and chains are release 1.1's, so the chain record is
+# that of the 1.1 stage. The spine rule check runs with them.
+SPINE_CHECK_SETTINGS = CHECKS=build/checks/spine_top TOP_SIGNOFF=build/signoff/qdec_top-spine \
+  TOP_FINAL_DEF=$(SPINE_RESULTS)/6_final.def TOP_CHAINS=$(SPLITS_RESULTS)/scan_chains.txt \
+  FLAT_NETS=build/checks/spine_top/spine/nets.txt
+SPINE_CHECK_TARGETS = check-spine check-scan-top check-reset-top check-flat-timing check-slvt-top check-ir
+
+.PHONY: checks-spine
+
+checks-spine:
+	@failed=; \
+	for target in $(SPINE_CHECK_TARGETS); do \
+	  $(MAKE) --no-print-directory $$target $(SPINE_CHECK_SETTINGS) || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "checks of the 1.2 top failed:$$failed"; exit 1; fi

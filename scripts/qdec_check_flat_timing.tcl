@@ -214,8 +214,9 @@ foreach tile $tiles {
 # NET FIGURES
 
 # Where FLAT_NETS names a file of top-level nets, one a line, the slew at
-# each net's driver and the worst slew at its loads go into nets.txt for
-# the record. They are not judged here.
+# each net's driver and the worst slew at its leaf loads, inside a tile
+# where the net enters one, go into nets.txt for the record. They are not
+# judged here.
 if {[info exists ::env(FLAT_NETS)] && $::env(FLAT_NETS) ne ""} {
   set source [open $::env(FLAT_NETS)]
   set names [split [string trim [read $source]] \n]
@@ -224,7 +225,7 @@ if {[info exists ::env(FLAT_NETS)] && $::env(FLAT_NETS) ne ""} {
   foreach name $names {
     set net [get_nets $name]
     set drivers [get_pins -of_objects $net -filter "direction == output"]
-    set loads [get_pins -of_objects $net -filter "direction == input"]
+    set loads [get_pins -of_objects $net -leaf -filter "direction == input"]
     if {[llength $drivers] != 1 || [llength $loads] == 0} {
       error "flat timing: net $name has [llength $drivers] drivers and [llength $loads] loads"
     }
