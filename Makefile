@@ -190,13 +190,22 @@ function-check: splits-sources
 	signoff run signoff/qdec_top.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/qdec_top_function
 	signoff run signoff/qdec_tile.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/qdec_tile_function
 	signoff run signoff/qdec_top-splits.toml --only lock,design,bench --out $(CI_DIR)/qdec_top_splits_function
+	signoff run signoff/qdec_top-spine.toml --only lock --out $(CI_DIR)/qdec_top_spine_lock
 
 # CI
 
 # The tile is the main partition, so CI takes it through global placement
 # and proves that netlist equal to the RTL. The top goes through placement,
 # which takes half a minute, so that its constraints are judged on a layout.
-ci: model-check docs-check function-check tile-ci top-ci
+ci: model-check docs-check scripts-check function-check tile-ci top-ci
+
+# The flat timing summary must name the worst path of each session's sorted
+# reports: a case with the right names passes, and one that names another
+# path must fail.
+.PHONY: scripts-check
+scripts-check:
+	rm -rf $(CI_DIR)/flat_label && mkdir -p $(CI_DIR)/flat_label
+	python3 tests/cases/flat_timing_label.py $(CI_DIR)/flat_label
 
 # PICTURES
 
@@ -209,7 +218,9 @@ picture = QT_QPA_PLATFORM=offscreen PICTURE_RESOLUTION=0.15 PICTURE_DEF=$(1) PIC
 .PHONY: pictures
 pictures: $(TILE_RESULTS)/6_final.def
 	$(call picture,$(TILE_RESULTS)/6_final.def,doc/images/qdec_tile.png)
-	if [ -f $(SPLITS_RESULTS)/6_final.def ]; then \
+	if [ -f $(SPINE_RESULTS)/6_final.def ]; then \
+	  $(call picture,$(SPINE_RESULTS)/6_final.def,doc/images/qdec_top.png,$(TOP_TILE_VIEWS)/qdec_tile.lef); \
+	elif [ -f $(SPLITS_RESULTS)/6_final.def ]; then \
 	  $(call picture,$(SPLITS_RESULTS)/6_final.def,doc/images/qdec_top.png,$(TOP_TILE_VIEWS)/qdec_tile.lef); \
 	elif [ -f $(TOP_ECO_RESULTS)/6_final.def ]; then \
 	  $(call picture,$(TOP_ECO_RESULTS)/6_final.def,doc/images/qdec_top.png,$(TOP_TILE_VIEWS)/qdec_tile.lef); \
@@ -222,13 +233,13 @@ include scripts/views.mk
 # SIGN-OFF
 
 # Both levels of release 1.0 from a clean checkout, the tile first because
-# the top's level check needs its passing run, then the ECO top of release
-# 1.1, the project's own checks on both tops, and the hand-off views, which
-# take the flat timing reports from the checks. Every step runs, and the
+# the top's level check needs its passing run, then the ECO tops of release
+# 1.1 and 1.2, the project's own checks on the three tops, and the hand-off
+# views of the 1.2 top, which take the flat timing reports from the checks. Every step runs, and the
 # target fails if any of them did. A top runs the tile's sign-off only when
 # no run is newer than the tile's views, so that the whole sequence signs
 # the tile off once.
-.PHONY: signoff top-signoff splits-signoff release
+.PHONY: signoff top-signoff splits-signoff spine-signoff release
 TILE_SIGNOFF_REPORT = build/signoff/qdec_tile/report.json
 .PRECIOUS: $(TILE_SIGNOFF_REPORT)
 
@@ -241,9 +252,12 @@ top-signoff: top-eco $(TILE_SIGNOFF_REPORT)
 splits-signoff: splits-eco $(TILE_SIGNOFF_REPORT)
 	signoff run signoff/qdec_top-splits.toml $(SIGNOFF_FLAGS)
 
+spine-signoff: spine-eco $(TILE_SIGNOFF_REPORT)
+	signoff run signoff/qdec_top-spine.toml $(SIGNOFF_FLAGS)
+
 signoff:
 	@failed=; \
-	for target in tile-signoff top-signoff splits-signoff checks checks-splits views; do \
+	for target in tile-signoff top-signoff splits-signoff spine-signoff checks checks-splits checks-spine views; do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff failed:$$failed"; exit 1; fi
@@ -265,3 +279,34 @@ splits-picture: $(SPLITS_RESULTS)/6_final.gds
 	  PICTURE_AREA='0 150 196.4 313.5' PICTURE_LEFS='$(PICTURE_LEFS) $(TOP_TILE_VIEWS)/qdec_tile.lef' \
 	  openroad -gui -exit -no_splash scripts/qdec_eco_picture.tcl > $(SPLITS_DIR)/picture.log 2>&1 \
 	  || { tail -5 $(SPLITS_DIR)/picture.log; exit 1; }
+
+# The spine of the 1.2 top, its nets highlighted on the whole top with the
+# other wires left out. The nets are those that the spine check finds.
+.PHONY: spine-picture
+spine-picture: $(SPINE_RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory check-spine CHECKS=$(SPINE_DIR)/picture
+	QT_QPA_PLATFORM=offscreen PICTURE_RESOLUTION=0.25 PICTURE_DEF=$(SPINE_RESULTS)/6_final.def \
+	  PICTURE_PNG=doc/images/qdec_top_spine.png PICTURE_NETS=$(SPINE_DIR)/picture/spine/nets.txt \
+	  PICTURE_LEFS='$(PICTURE_LEFS) $(TOP_TILE_VIEWS)/qdec_tile.lef' \
+	  openroad -gui -exit -no_splash scripts/qdec_spine_picture.tcl > $(SPINE_DIR)/picture.log 2>&1 \
+	  || { tail -5 $(SPINE_DIR)/picture.log; exit 1; }
+
+# The spine's before-and-after table, from the sign-off runs of the 1.1 and
+# 1.2 tops: wires from each DEF, resistance and capacitance from each run's
+# slow-corner parasitics, and slews, arrivals and slack from flat timing
+# sessions at the slow and fast corners with the spine nets listed. The
+# nets are those that the spine check finds in the 1.2 top.
+SPINE_TABLE = $(SPINE_DIR)/table
+
+.PHONY: spine-table
+spine-table:
+	$(MAKE) --no-print-directory check-spine CHECKS=$(SPINE_TABLE)
+	for top in splits spine; do \
+	  $(MAKE) --no-print-directory -j2 flat-timing-func_slow flat-timing-func_fast CHECKS=$(SPINE_TABLE)/$$top \
+	    TOP_SIGNOFF=build/signoff/qdec_top-$$top FLAT_NETS=$(SPINE_TABLE)/spine/nets.txt || exit 1; \
+	done
+	scripts/qdec_spine_table --nets $(SPINE_TABLE)/spine/nets.txt --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	  --layers '$(SPINE_LAYERS)' \
+	  --before 1.1 $(SPLITS_RESULTS)/6_final.def build/signoff/qdec_top-splits/parasitics/SS.spef $(SPINE_TABLE)/splits/flat_timing \
+	  --after 1.2 $(SPINE_RESULTS)/6_final.def build/signoff/qdec_top-spine/parasitics/SS.spef $(SPINE_TABLE)/spine/flat_timing \
+	  --out runs/qdec_top_spine_table.rst

@@ -4,9 +4,10 @@
 # timing as they stand. No rule here names a layout result as a
 # prerequisite, so that a views run never starts a layout stage.
 #
-# The top's views come from one of its layouts: the ECO top of release 1.1
-# by default, or the release 1.0 top with make views-1.0. The variables
-# below name that layout, its sign-off run and its flat timing.
+# The top's views come from one of its layouts: the ECO top of release 1.2
+# by default, the one of release 1.1 with make views-1.1, or the release 1.0
+# top with make views-1.0. The variables below name that layout, its
+# sign-off run and its flat timing.
 VIEWS ?= build/views
 VIEW_TILE = $(VIEWS)/qdec_tile
 VIEW_TOP = $(VIEWS)/qdec_top
@@ -41,10 +42,13 @@ view_library_corner = $(if $(filter SS,$(view_corner)),slow,$(if $(filter TT,$(v
 view_name = $(view_level)_$(view_mode)_$(view_corner)_$(view_check)
 view_run = $(if $(filter qdec_top,$(view_level)),$(VIEW_TOP_SIGNOFF),$(VIEW_SIGNOFF)/qdec_tile)
 
-.PHONY: views views-1.0 views-build views-inputs views-files views-timing $(VIEW_SESSIONS)
+.PHONY: views views-1.1 views-1.0 views-build views-inputs views-files views-timing $(VIEW_SESSIONS)
 
 views:
-	$(MAKE) --no-print-directory views-build $(SPLITS_CHECK_SETTINGS) VIEW_TOP_RESULTS=$(SPLITS_RESULTS)
+	$(MAKE) --no-print-directory views-build $(SPINE_CHECK_SETTINGS) VIEW_TOP_RESULTS=$(SPINE_RESULTS)
+
+views-1.1:
+	$(MAKE) --no-print-directory views-build $(SPLITS_CHECK_SETTINGS) VIEW_TOP_RESULTS=$(SPLITS_RESULTS) VIEWS=build/views_1_1
 
 views-1.0:
 	$(MAKE) --no-print-directory views-build VIEWS=build/views_1_0
