@@ -70,6 +70,46 @@ qdec_top,setup_slack_ns,0.069196
 qdec_top,synth_cells,14607
 qdec_top,timed_endpoints,21320
 qdec_top,wire_length_um,263705
+qdec_top-spine,bench_bist_cycles,2652
+qdec_top-spine,bench_bist_ready_cycles,2633
+qdec_top-spine,bench_cases,7
+qdec_top-spine,bench_cut_writes_taken,4
+qdec_top-spine,bench_cycles,10365
+qdec_top-spine,bench_errors,0
+qdec_top-spine,bench_first_windows,7
+qdec_top-spine,bench_ingest_rows_per_kcycle,492.7
+qdec_top-spine,bench_peak_end_ns,7253.2
+qdec_top-spine,bench_peak_start_ns,773.2
+qdec_top-spine,bench_repeat_transfers,2578
+qdec_top-spine,bench_round_cycles_max,132
+qdec_top-spine,bench_round_overhead_cycles,4
+qdec_top-spine,bench_slots,64
+qdec_top-spine,bench_split_sweep_cleared,10
+qdec_top-spine,bench_split_sweep_counted,5
+qdec_top-spine,bench_sweep_errors,40
+qdec_top-spine,bench_sweep_okay,148
+qdec_top-spine,bench_sweep_points,188
+qdec_top-spine,bench_window_dropped,65
+qdec_top-spine,bench_window_rows,1393
+qdec_top-spine,bench_window_splits,27
+qdec_top-spine,bench_window_windows,276
+qdec_top-spine,bench_workload_cycles,8004
+qdec_top-spine,bench_workload_pairs_per_kcycle,264.7
+qdec_top-spine,bench_workload_rows_per_kcycle,55.9
+qdec_top-spine,bench_workload_splits,40
+qdec_top-spine,cell_area_um2,3262
+qdec_top-spine,core_area_um2,60602.7
+qdec_top-spine,die_area_um2,61564.9
+qdec_top-spine,excepted_endpoints,180
+qdec_top-spine,exceptions,14
+qdec_top-spine,hold_slack_ns,0.01007
+qdec_top-spine,max_delays_ns,0.943
+qdec_top-spine,period_ns,0.943
+qdec_top-spine,power_mw,54.9884
+qdec_top-spine,setup_slack_ns,0.066239
+qdec_top-spine,synth_cells,14708
+qdec_top-spine,timed_endpoints,21485
+qdec_top-spine,wire_length_um,277716
 qdec_top-splits,bench_bist_cycles,2652
 qdec_top-splits,bench_bist_ready_cycles,2633
 qdec_top-splits,bench_cases,7
