@@ -221,11 +221,31 @@ if {[info exists ::env(FLAT_NETS)] && $::env(FLAT_NETS) ne ""} {
   set source [open $::env(FLAT_NETS)]
   set names [split [string trim [read $source]] \n]
   close $source
+  # A load on a tile's port is followed to the leaf pins inside the tile.
+  proc leaf_loads {net seen} {
+    set loads {}
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+      set name [get_full_name $pin]
+      if {[dict exists $seen $name]} {
+        continue
+      }
+      dict set seen $name 1
+      if {[get_property $pin is_hierarchical]} {
+        set inner [get_nets -quiet $name]
+        if {[llength $inner]} {
+          lappend loads {*}[leaf_loads $inner $seen]
+        }
+      } else {
+        lappend loads $pin
+      }
+    }
+    return $loads
+  }
   set figures [open $work/nets.txt w]
   foreach name $names {
     set net [get_nets $name]
     set drivers [get_pins -of_objects $net -filter "direction == output"]
-    set loads [get_pins -of_objects $net -leaf -filter "direction == input"]
+    set loads [leaf_loads $net [dict create]]
     if {[llength $drivers] != 1 || [llength $loads] == 0} {
       error "flat timing: net $name has [llength $drivers] drivers and [llength $loads] loads"
     }
