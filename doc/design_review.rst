@@ -169,3 +169,18 @@ wrong, ``moderate`` where a target or a later step would be missed.
      - Kept. A load takes 6.8 us at 10 ns, and adding tile pins would change
        the hardened block's interface for test time alone.
      - the scan shift simulation of the tile's final netlist
+   * - A3
+     - The plan builds the clock spine on M6 and M7 with a double-width
+       rule. The technology LEF allows only 0.032, 0.160, 0.288 um and
+       wider on those layers, so 0.064 um is illegal. At the next allowed
+       width, 0.160 um, the spine's wire load grew by about 65%, three
+       spine drivers reached 69 to 83 ps of slew at SS with their sizes
+       fixed, the tiles' clock pins arrived 20 ps later against 12 to 15 ps
+       for the top's registers, and setup fell by 31 ps (trial run of
+       release 1.2).
+     - moderate
+     - The spine's rule keeps the minimum width and doubles the spacing
+       (0.064 um) on M6 and M7, with the spine held to those layers. The
+       spine script's buffers and taps are unchanged.
+     - ``make check-spine`` on the 1.2 top, sign-off of ``qdec_top-spine``,
+       ``runs/qdec_top_spine.rst``

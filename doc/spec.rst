@@ -318,8 +318,22 @@ five buffers and mirrored wires. A separate buffer beside the root feeds one
 tap for each strip, at the centroid of the strip's registers. The tree
 builder builds only the strips' leaf trees and the APB tree, and each strip's
 feed then takes delay buffers until its registers' mean arrival meets the
-tiles' registers. The spine's wires are routed on the router's own choice of
-layers, without a non-default rule.
+tiles' registers.
+
+From release 1.2 the spine's 14 nets, from the buffer beside the pin to the
+tiles' clock pins and to the three strip feeds, are routed on M6 and M7
+alone under a non-default rule, ``SPINE_NDR``: the minimum width of
+0.032 um and twice the minimum spacing, 0.064 um, on both layers. Vertical
+runs take M7, which is the only layer free over a tile, and horizontal runs
+take M6 in the channels. The rule keeps one empty track on each side of the
+spine, which lowers its coupling to the signals beside it. The technology
+LEF allows only 0.032, 0.160, 0.288 um and wider on M6 and M7, so a double
+width of 0.064 um is not allowed. A trial at 0.160 um raised the spine's
+wire load by about 65% and its drivers' slew to 82.5 ps at the slow corner
+with the buffers' sizes fixed, so the width stays at the minimum. The short
+wires between the strip feeds' delay buffers stay on the default rule.
+Releases 1.0 and 1.1 route the spine on the router's own choice of layers,
+without a rule. ``runs/qdec_top_spine.rst`` gives the figures.
 
 =====================================  ========
 Budget                                 Limit
@@ -481,3 +495,18 @@ where it has more, so a difference in a large cone can be missed there.
 The equivalence proof of the whole ECO netlist with the patched RTL closes
 that gap.
 The tile is unchanged, so the ECO covers the top only.
+
+Release 1.2
+-----------
+
+Release 1.2 changes no function: its netlist, RTL and bench are those of
+release 1.1, and ``ID`` still reads version 2. It puts the top's clock spine
+on a non-default routing rule (see Clock tree), as a metal-only ECO on
+release 1.1's routed top. No cell is added, removed, moved, resized or
+re-oriented, fill and taps included; only the spine's wires and those of
+the neighbours that the router moved aside change. The spine's nets are
+found in the database by following the clock from the pin's buffer, and
+the stage stops if it finds another count than the 14 that the spine script
+builds. A project check fails when a spine net lacks the rule, or when a
+segment on M6 or M7 is narrower than the rule's width or nearer another
+net's metal than its spacing.
