@@ -11,10 +11,13 @@ specified in *Verbena-QDEC interface* and the design in *Verbena-QDEC
 specification*. These notes give what the chip team needs to place, clock,
 power and test the block.
 
-These notes describe release 1.1, the ECO top that adds the ``SPLITS``
-counter to the routed top of release 1.0. Its outline, pins, grid and clock
-tree are those of release 1.0. Unless a line names another run, the figures
-come from the release 1.1 run (``runs/release.rst``). The SRAMs are
+These notes describe release 1.2. Release 1.1 added the ``SPLITS`` counter
+to the routed top of release 1.0 by an ECO; release 1.2 changes only metal:
+the top's clock spine is routed again on M6 and M7 under a non-default rule
+(minimum width, double spacing), with the same netlist, cells and function
+as release 1.1. Outline, pins, grid and clock tree buffers are those of
+release 1.0. Unless a line names another run, the figures come from the
+release 1.2 run (``runs/release.rst``). The SRAMs are
 abstract models with a typical timing view only. Every figure that rests on
 them (timing into and out of the SRAMs, their power and the drop near them)
 is an estimate, and is marked so below.
@@ -22,10 +25,10 @@ is an estimate, and is marked so below.
 Views
 -----
 
-``make views`` writes the hand-off views into ``build/views`` from the ECO
+``make views`` writes the hand-off views into ``build/views`` from the 1.2
 top, the tile and their sign-off runs, and checks that every file is there
-and not empty. ``make views-1.0`` writes those of release 1.0 into
-``build/views_1_0``.
+and not empty. ``make views-1.1`` and ``make views-1.0`` write those of the
+earlier releases into ``build/views_1_1`` and ``build/views_1_0``.
 
 .. list-table::
    :header-rows: 1
@@ -130,7 +133,7 @@ with the same offset, or run the analysis again with its own bumps.
      - Limit
    * - top, bumps to its cells and the tile pins
      - 1.11% (7.75 mV)
-     - 1.13% (7.88 mV)
+     - 1.13% (7.89 mV)
      - 1.4%
    * - tile, M6 pins to its cells
      - 0.24% (1.66 mV)
@@ -142,8 +145,8 @@ with the same offset, or run the analysis again with its own bumps.
      - 3%
 
 The largest drops are at the SRAMs, so they are estimates. The table per
-tile placement is in ``runs/qdec_top_ir_placements.rst``, and maps of each
-rail at 1.25 times power are in ``doc/images/ir_qdec_top_VDD.png`` and
+tile placement is in ``runs/qdec_top_spine_ir_placements.rst``, and maps
+of each rail at 1.25 times power are in ``doc/images/ir_qdec_top_VDD.png`` and
 ``doc/images/ir_qdec_top_VSS.png``.
 
 Clocks
@@ -163,27 +166,30 @@ registers see, because the port budgets below count from that arrival.
      - TT
      - FF
    * - ``clk``, mean at the block's registers
-     - 308.6
-     - 230.7
-     - 186.8
+     - 307.1
+     - 229.8
+     - 186.2
    * - ``clk``, registers on the ports
      - within 8.1 of the mean
-     - within 8.0
-     - within 6.7
+     - within 7.6
+     - within 6.3
    * - ``clk``, latest register (inside a tile)
-     - 371.2
+     - 369.5
      -
-     - 229.0
+     - 225.7
    * - ``pclk``, mean at the block's registers
-     - 310.9
-     - 233.3
-     - 189.7
+     - 311.1
+     - 233.4
+     - 189.8
 
 The chip's tree should therefore reach the ingest block's output registers
 and the qubit-control block's input registers about 308 ps (SS) after it
 reaches the ``clk`` pin, so that the stream registers on both sides of each
-boundary are balanced. Across both levels the skew is 44.9 ps at SS and
-33.9 ps at FF (``make checks-splits``). The clock-pin slew is 44.0 ps at TT.
+boundary are balanced. Across both levels the skew is 44.6 ps at SS and
+31.4 ps at FF (``make checks-spine``). The clock-pin slew is 44.6 ps at TT.
+Release 1.2 moved the mean arrival 1.5 ps earlier at SS and the latest
+register 1.7 ps earlier, so a chip tree balanced to release 1.1 stays
+within 1.5 ps of release 1.2.
 
 Resets
 ------
@@ -261,8 +267,9 @@ with a BUFx4 driver and outputs with a 10 fF load.
      -
      -
 
-Every minimum delay is 0. The block's worst path in ``func`` starts at
-``cor_tready`` and has 69 ps of slack at SS with the full 472 ps outside. In
+Every minimum delay is 0. The block's worst port path in ``func`` starts at
+``cor_tready`` and has 47.6 ps of slack at SS across both levels with the
+full 472 ps outside (``make checks-spine``). In
 ``func``, the scan ports are held to a tenth of the period and carry no data,
 and ``scan_en`` and ``test_mode`` must be held low.
 
@@ -325,8 +332,8 @@ not scanned. The test protocol is:
 
 Shift and capture at 10 ns are timed in the ``shift`` mode, with ``scan_en``
 left free. A shift simulation of the final netlists passes a sequence through
-every chain with no wrong bit (``make checks-splits``, with the chain order
-traced from the ECO's netlist).
+every chain with no wrong bit (``make checks-spine``, with the chain order
+traced from release 1.1's ECO netlist, which release 1.2 keeps).
 
 Memory BIST
 -----------
@@ -381,7 +388,9 @@ Open items
 
 - Timing into and out of the SRAMs rests on their typical view, derated by
   10% each way, and is an estimate.
-- The clock spine in the channels is routed without a non-default rule.
+- The clock spine's rule keeps the minimum width, because the kit allows
+  no double width on M6 and M7 and the next allowed width overloads the
+  spine's buffers. No crosstalk analysis was run on it.
 - The top's global route ends with 4 gcell edges one track over their
   adjusted capacity beside the previous-round SRAM. Detailed routing and DRC
   are clean.

@@ -1,3 +1,86 @@
+Release 1.2
+===========
+
+Release 1.2 is commit 6ce3f3f. A fresh clone of it, in a new folder with an
+empty build folder, ran ``make release``. It rebuilt both levels of release
+1.0 from RTL to GDS, the closure ECO included, then the release 1.1 ECO and
+the release 1.2 ECO on the routed top, and signed off the tile and the
+three tops with the release bars. It then ran the project's checks on the
+three tops and built the hand-off views from the 1.2 top::
+
+  SIGNOFF PASS qdec_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+  SIGNOFF PASS qdec_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  SIGNOFF PASS qdec_top-splits: 31 passed; not applicable: antenna, rebuilt, faults
+  SIGNOFF PASS qdec_top-spine: 31 passed; not applicable: antenna, rebuilt, faults
+  views: 41 files, 0 faults
+
+The four reports carry ``"release": true`` and an empty list of checks not
+run. The record check passed at each level (37, 38, 42 and 42 items against
+``runs/signoff.csv``). ``signoff/pending`` is empty. The figures of the
+tile, the 1.0 top and the 1.1 top equal those of release 1.1 below, and the
+1.2 stage gave the same changes as in its record
+(``runs/qdec_top_spine.rst``)::
+
+  spine: 0 cells changed, 222 nets rerouted (208 others), 0 wiring faults
+
+``make release`` ended with exit status 0 after 72.0 minutes on eight layout
+threads, against 55.0 for release 1.1. The 1.2 stage, the fourth sign-off
+run and the third set of checks took most of the difference; CI ran beside
+it for its first 14 minutes.
+
+CI (``.ci/run`` in another fresh clone of 6ce3f3f, empty HOME) passed in
+13.8 minutes, with the new cases of the flat timing summary and the lock
+check of the 1.2 configuration::
+
+  flat timing summary cases: 4 passed
+  SIGNOFF PARTIAL qdec_top-spine (not signed off): 1 passed; not run: ...
+
+Sign-off of the 1.2 top
+-----------------------
+
+::
+
+  setup/func/SS 0.066239 ns (at least 0), u_regs.count[97]$_DFFE_PP_/QN to u_regs.count[127]$_DFFE_PP_/D
+  hold/func/FF 0.01007 ns (at least 0), u_bridge.hold_rdata[1]$_DFFE_PP_/QN to u_regs.resp_rdata[15]$_DFF_P_/SI
+  setup/shift/SS 0.21105 ns (at least 0), rst_n to extractor_rst$_SDFF_PP1_/D
+  slew/func/TT 44.592 ps (at most 60), u_regs.count[15]$_DFFE_PP_/CLK; 0 of 4036 pins over
+  drop/VDD 1.1079 % (at most 1.4), 7.75 mV at u_previous_round.u_macro (16.771, 155.088)
+  drop/VSS 1.1273 % (at most 1.4), 7.89 mV at g_bank[7].u_bank.u_macro (191.354, 270.576)
+  total 54.99 mW on the run workload, mode func, corner TT
+  frozen: ports, netlist, base_layers, clock_tree, pins, pin_order, outline: 0 changes each
+  goals cells_added 0, cells_moved 0, cells_resized 0 (at most 0 each), nets_rerouted 220 (at most 299)
+
+Routing, DRC and LVS found nothing. ``equiv`` proved every output,
+register and macro input equal to release 1.1's patched synthesis, and the
+bench's 11 runs, ``bist`` among them, passed on that synthesis and on the
+1.2 netlist from three random starts and from all ones.
+
+Project checks on the 1.2 top
+-----------------------------
+
+``make checks-spine`` ran the spine rule check and the checks of release
+1.0 on the 1.2 top's own sign-off run and layout, with release 1.1's chain
+record (the netlist is unchanged)::
+
+  spine check: PASS
+  scan shift: 40 chains, longest 680, 712 cycles, 853480 comparisons, 0 mismatches
+  reset: 16 clk and 4 pclk cycles of reset, 300 clk cycles checked, 0 with an unknown control output
+  func slow setup_wns_ps 47.6 (cor_tready to u_readout.out_first_event[0]$_DFFE_PP_/D), at least 0
+  func slow insertion_ps 369.5 (g_tile[6].u_tile/g_slot[11].u_slot.boundary_distance[1]$_DFF_P_/CLK), at most 590
+  func slow skew_ps 44.6 (...), at most 100
+  func fast hold_wns_ps 8.5 (g_tile[3].u_tile/g_slot[54].u_slot.boundary_distance[1]$_DFF_P_/QN to g_tile[3].u_tile/g_slot[52].u_slot.boundary_distance[1]$_DFF_P_/SI), at least 0
+  qdec_top_slvt_pct 0.0% (0 of 23012 cells), limit 28%
+  qdec_top_ir_drop_pct 0.90% at tile g_tile[7].u_tile, VSS, limit 3%
+
+The flat timing labels now name the worst path over every path group. In
+the same sessions the first path of the sorted ``setup.rpt`` (func, SS) is
+``cor_tready`` to ``u_readout.out_first_event[0]$_DFFE_PP_`` at 47.6 ps,
+and of ``hold.rpt`` (func, FF) ``g_tile[3]``'s ``boundary_distance[1]`` of
+slot 54 to that of slot 52 at 8.5 ps, the paths that the labels above
+name; the summary now refuses a label that does not (``make
+scripts-check``). The drop per tile placement is in
+``runs/qdec_top_spine_ir_placements.rst``, unchanged from release 1.1.
+
 Release 1.1
 ===========
 
@@ -57,12 +140,20 @@ netlist, chain record (traced from that netlist), layout and sign-off run::
 
   scan shift: 40 chains, longest 680, 712 cycles, 853480 comparisons, 0 mismatches
   reset: 16 clk and 4 pclk cycles of reset, 300 clk cycles checked, 0 with an unknown control output
-  func slow setup_wns_ps 49.8 (u_bridge.req_write$_DFFE_PP_/D), at least 0
+  func slow setup_wns_ps 49.8 (cor_tready to u_readout.out_first_event[0]$_DFFE_PP_/D), at least 0
   func slow insertion_ps 371.2 (g_tile[6].u_tile/g_slot[11].u_slot.boundary_distance[1]$_DFF_P_/CLK), at most 590
   func slow skew_ps 44.9 (...), at most 100
   func fast hold_wns_ps 8.5 (g_tile[5].u_tile/g_slot[52].u_slot.boundary_distance[1]$_DFF_P_/SI), at least 0
   qdec_top_slvt_pct 0.0% (0 of 23012 cells), limit 28%
   qdec_top_ir_drop_pct 0.90% at tile g_tile[7].u_tile, VSS, limit 3%
+
+The ``setup_wns_ps`` lines here and in the release 1.0 section below are
+quoted with the corrected label. The summary of those runs named the worst path of the
+first path group, ``u_bridge.req_write$_DFFE_PP_/D`` (+637.7 ps in the
+path-delay group); the +49.8 ps and +53.8 ps paths in the same sessions'
+``setup.rpt`` run from ``cor_tready`` to
+``u_readout.out_first_event[0]$_DFFE_PP_``. The hold labels named the
+right endpoints.
 
 The shift simulation compared 1,056 more bits than on the released top, for
 the 33 new flops. Flat setup fell from +53.8 to +49.8 ps and the latest
@@ -129,7 +220,7 @@ Project checks
 
   scan shift: 40 chains, longest 680, 712 cycles, 852424 comparisons, 0 mismatches
   reset: 16 clk and 4 pclk cycles of reset, 300 clk cycles checked, 0 with an unknown control output
-  func slow setup_wns_ps 53.8 (u_bridge.req_write$_DFFE_PP_/D), at least 0
+  func slow setup_wns_ps 53.8 (cor_tready to u_readout.out_first_event[0]$_DFFE_PP_/D), at least 0
   func slow insertion_ps 367.0 (g_tile[6].u_tile/g_slot[11].u_slot.boundary_distance[1]$_DFF_P_/CLK), at most 590
   func slow skew_ps 40.9 (...), at most 100
   func fast hold_wns_ps 8.5 (g_tile[0].u_tile/g_slot[52].u_slot.boundary_distance[1]$_DFF_P_/SI), at least 0

@@ -240,3 +240,28 @@ of the core.
      - as in the runs above
      - 0
      - ECO top 3,262.0 um2 (64.1%)
+   * - top, qdec_top_spine, ``wide`` rule trial (0.160 um)
+     - GDS, the stage's own extraction
+     - +25.6 ps
+     - 0
+     - +10.5 ps
+     - none (no congestion marker)
+     - 0
+     - 3,262.0 um2 (64.1%), no cell changed
+   * - top, qdec_top_spine, ``spaced`` rule (0.064 um spacing), kept
+     - whole sign-off run of ``qdec_top-spine``
+     - +66.2 ps
+     - 0
+     - +10.1 ps (FF, both modes)
+     - none (no congestion marker)
+     - 0
+     - 3,262.0 um2 (64.1%), no cell changed
+   * - all levels, release 1.2, make release on a clean checkout of 6ce3f3f
+     - whole sign-off runs with the release bars, checks on the three tops
+       and views
+     - tile +139.3 ps, top +69.2 ps, 1.1 top +67.0 ps, 1.2 top +66.2 ps
+     - 0
+     - tile +8.5 ps, tops +10.1 ps
+     - as in the runs above
+     - 0
+     - 1.1 and 1.2 tops 3,262.0 um2 (64.1%)
