@@ -230,6 +230,10 @@ Not run
 - No crosstalk delay or noise analysis: neither sign-off nor the project's
   checks compute one, so the rule's gain shows only as the lower coupling
   capacitance in the table.
+- No flat timing across the hierarchy at global route: the stage read hold
+  and the arrivals at the tiles' clock pins and the top's registers with the
+  tiles' timing views, on the global-route estimate. Flat timing ran only
+  on the extracted 1.2 top.
 - No electromigration check: the kit's LEF gives no current limits.
 - The ``wide`` trial was judged on the stage's own extraction only, not
   signed off.
