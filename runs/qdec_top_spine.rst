@@ -159,8 +159,9 @@ The table is written by ``make spine-table`` from the sign-off runs of
 ``qdec_top-splits`` (1.1) and ``qdec_top-spine`` (1.2): wires from each
 final DEF, resistance and capacitance from each run's slow-corner
 parasitics, and slews, arrivals and slack from flat timing sessions of
-both levels at the slow and fast corners. The one below comes from the
-release 1.2 run's build. Resistance is the sum over a net's segments, and
+both levels at the slow and fast corners. The one below was written from
+the release 1.2 run's build, by the generator as it now stands (it gained
+the spacing column and the totals after the release commit). Resistance is the sum over a net's segments, and
 coupling the part of the total capacitance to other nets.
 
 .. include:: qdec_top_spine_table.rst
