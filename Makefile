@@ -8,6 +8,7 @@ TILE_RESULTS = $(TILE_DIR)/results/asap7/qdec_tile/base
 TILE_CONFIG = flow/qdec_tile/config.mk
 TILE_RTL = rtl/qdec_clock_gate.sv rtl/qdec_slot.sv rtl/qdec_tile.sv
 TILE_SDC = constraints/qdec_tile.sdc
+TILE_SDCS = $(TILE_SDC) constraints/qdec_grade.tcl
 TILE_NETLIST = $(TILE_DIR)/synth/qdec_tile.v
 KIT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
@@ -32,14 +33,14 @@ endef
 tile-synth: $(TILE_NETLIST)
 
 $(TILE_DIR)/digest/synth: FORCE
-	$(call digest,$(TILE_RTL) $(TILE_SDC) tools/synth.tcl,$(SYNTH_SETTINGS) $(TOOL_VERSIONS))
+	$(call digest,$(TILE_RTL) $(TILE_SDCS) tools/synth.tcl,$(SYNTH_SETTINGS) $(TOOL_VERSIONS))
 
 $(TILE_NETLIST): $(TILE_DIR)/digest/synth
 	$(call synthesize,qdec_tile,$(TILE_DIR)/synth,$(TILE_SDC),$(TILE_RTL),$(TILE_DIR)/logs/synth.log)
 
 # TILE LAYOUT
 
-TILE_FLOORPLAN_INPUTS = $(TILE_NETLIST) $(TILE_SDC) $(TILE_CONFIG) \
+TILE_FLOORPLAN_INPUTS = $(TILE_NETLIST) $(TILE_SDCS) $(TILE_CONFIG) \
   flow/common/tapcell.tcl flow/common/scan_swap.tcl flow/qdec_tile/pdn.tcl flow/qdec_tile/pins.tcl
 TILE_GLOBAL_PLACE_INPUTS = $(TILE_RESULTS)/2_floorplan.odb $(TILE_CONFIG) \
   flow/common/scan_stitch.tcl flow/common/after_global_place.tcl
@@ -68,7 +69,7 @@ $(TILE_DIR)/digest/place: $(TILE_RESULTS)/3_3_place_gp.odb FORCE
 $(TILE_RESULTS)/3_place.odb: $(TILE_DIR)/digest/place
 	$(call layout,$(TILE_CONFIG),$(TILE_DIR),do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
 
-TILE_CTS_INPUTS = $(TILE_RESULTS)/3_place.odb $(TILE_CONFIG) $(TILE_SDC) \
+TILE_CTS_INPUTS = $(TILE_RESULTS)/3_place.odb $(TILE_CONFIG) $(TILE_SDCS) \
   flow/common/before_cts.tcl flow/common/after_cts.tcl flow/common/report_stage.tcl flow/common/report_clock.tcl
 TILE_GLOBAL_ROUTE_INPUTS = $(TILE_RESULTS)/4_cts.odb $(TILE_CONFIG) \
   flow/common/after_global_route.tcl flow/common/report_stage.tcl flow/common/report_clock.tcl

@@ -1,8 +1,9 @@
 # CLOCK
 
-# The mode files set clk_period before they source this file.
+# Shift mode sets clk_period before it sources this file.
+source constraints/qdec_grade.tcl
 if {![info exists clk_period]} {
-  set clk_period 943
+  set clk_period $core_period
 }
 
 create_clock -name clk -period $clk_period [get_ports clk]

@@ -1,5 +1,3 @@
-set clk_period 943
-
 # Scan is off in functional operation.
 set_case_analysis 0 [get_ports scan_en]
 # Test mode is off in functional operation.

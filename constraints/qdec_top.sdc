@@ -1,10 +1,11 @@
 # CLOCKS
 
-# The mode files set clk_period before they source this file. In shift the
+# Shift mode sets clk_period before it sources this file. In shift the
 # tester drives clk and pclk in phase from one clock, which shift mode names
 # as apb_clock.
+source constraints/qdec_grade.tcl
 if {![info exists clk_period]} {
-  set clk_period 943
+  set clk_period $core_period
 }
 if {![info exists apb_clock]} {
   set apb_clock pclk
@@ -41,15 +42,15 @@ set core_outside [at_mean_arrival clk]
 set apb_outside [at_mean_arrival $apb_clock]
 
 # Syndrome stream
-set_input_delay {*}$core_outside -max 377 [get_ports -filter "direction == input" syn_*]
+set_input_delay {*}$core_outside -max $syndrome_budget [get_ports -filter "direction == input" syn_*]
 set_input_delay {*}$core_outside -min 0 [get_ports -filter "direction == input" syn_*]
-set_output_delay {*}$core_outside -max 377 [get_ports -filter "direction == output" syn_*]
+set_output_delay {*}$core_outside -max $syndrome_budget [get_ports -filter "direction == output" syn_*]
 set_output_delay {*}$core_outside -min 0 [get_ports -filter "direction == output" syn_*]
 
 # Correction stream
-set_input_delay {*}$core_outside -max 472 [get_ports -filter "direction == input" cor_*]
+set_input_delay {*}$core_outside -max $correction_budget [get_ports -filter "direction == input" cor_*]
 set_input_delay {*}$core_outside -min 0 [get_ports -filter "direction == input" cor_*]
-set_output_delay {*}$core_outside -max 472 [get_ports -filter "direction == output" cor_*]
+set_output_delay {*}$core_outside -max $correction_budget [get_ports -filter "direction == output" cor_*]
 set_output_delay {*}$core_outside -min 0 [get_ports -filter "direction == output" cor_*]
 
 # APB
@@ -84,9 +85,9 @@ set_input_delay {*}$core_outside -min 0 [get_ports {scan_en test_mode}]
 # RESETS
 
 # Every crossing is bounded by one core period from launch to capture, with
-# clock latency left out, and has no hold check. The bound stays at 943 ps in
-# shift.
-set crossing_bound 943
+# clock latency left out, and has no hold check. The bound stays at the core
+# period in shift.
+set crossing_bound $core_period
 
 # Resets enter two-flop synchronizers at their asynchronous pins. In test
 # mode they also reach the synchronizers' outputs through the bypass mux.

@@ -1,5 +1,3 @@
-set clk_period 943
-
 source constraints/qdec_top.sdc
 
 # SCAN CONTROLS
@@ -7,9 +5,10 @@ source constraints/qdec_top.sdc
 # The flow leaves scan_en and test_mode free, so that shift paths get hold
 # repair. scan_en switches only between shift and capture, on the 10 ns shift
 # clock, and the shift mode at sign-off times it against that clock with its
-# 4 ns input budget. Its paths here get six core cycles (5,658 ps), less than
-# the 6 ns that shift leaves, so that repair builds its tree without timing
-# it to the core clock. Hold stays at the launch edge.
+# 4 ns input budget. Its paths here get six core cycles (5,658 ps in the
+# standard grade, 4,800 ps in the fast one), less than the 6 ns that shift
+# leaves, so that repair builds its tree without timing it to the core clock.
+# Hold stays at the launch edge.
 set scan_en_cycles 6
 set_multicycle_path -setup $scan_en_cycles -from [get_ports scan_en]
 set_multicycle_path -hold [expr {$scan_en_cycles - 1}] -from [get_ports scan_en]
