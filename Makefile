@@ -168,6 +168,8 @@ tile-check-faults: $(TILE_RESULTS)/3_3_place_gp.odb
 tile-ci: tile-global-place tile-check tile-check-faults tile-equiv tile-early
 
 include flow/qdec_top/top.mk
+include flow/qdec_tile_fast/tile.mk
+include flow/qdec_top_fast/top.mk
 
 # FUNCTION AND DOCUMENTS
 

@@ -137,9 +137,9 @@ proc spine_lef_layers {path} {
       set layer ""
       continue
     }
-    if {[regexp {^WIDTH\s+([0-9.]+)\s*;$} $line -> value]} {
+    if {[regexp {^WIDTH\s+([0-9.]+)\s*;} $line -> value]} {
       dict set layers $layer width $value
-    } elseif {[regexp {^SPACING\s+([0-9.]+)\s*;$} $line -> value]} {
+    } elseif {[regexp {^SPACING\s+([0-9.]+)\s*;} $line -> value]} {
       dict set layers $layer spacing $value
     } elseif {[regexp {WIDTHTABLE\s+([0-9. ]+?)\s*;} $line -> values]} {
       dict set layers $layer widths $values

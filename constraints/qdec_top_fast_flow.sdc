@@ -1,0 +1,3 @@
+set grade fast
+
+source constraints/qdec_top_flow.sdc
