@@ -188,19 +188,22 @@ docs-check:
 	done
 	@echo "documents: $(words $(DOCUMENTS)) read without warnings"
 
-function-check: splits-sources
+function-check: splits-sources fast-sources
 	signoff lock
 	signoff run signoff/qdec_top.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/qdec_top_function
 	signoff run signoff/qdec_tile.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/qdec_tile_function
 	signoff run signoff/qdec_top-splits.toml --only lock,design,bench --out $(CI_DIR)/qdec_top_splits_function
 	signoff run signoff/qdec_top-spine.toml --only lock --out $(CI_DIR)/qdec_top_spine_lock
+	signoff run signoff/qdec_top_fast.toml --only lock,design,bench --out $(CI_DIR)/qdec_top_fast_function
+	signoff run signoff/qdec_tile_fast.toml --only lock --out $(CI_DIR)/qdec_tile_fast_lock
 
 # CI
 
 # The tile is the main partition, so CI takes it through global placement
-# and proves that netlist equal to the RTL. The top goes through placement,
-# which takes half a minute, so that its constraints are judged on a layout.
-ci: model-check docs-check scripts-check function-check tile-ci top-ci
+# and proves that netlist equal to the RTL, in both grades. The top goes
+# through placement, which takes half a minute, so that its constraints are
+# judged on a layout.
+ci: model-check docs-check scripts-check function-check tile-ci tile-fast-ci top-ci
 
 # The flat timing summary must name the worst path of each session's sorted
 # reports: a case with the right names passes, and one that names another
@@ -237,17 +240,22 @@ include scripts/views.mk
 
 # Both levels of release 1.0 from a clean checkout, the tile first because
 # the top's level check needs its passing run, then the ECO tops of release
-# 1.1 and 1.2, the project's own checks on the three tops, and the hand-off
-# views of the 1.2 top, which take the flat timing reports from the checks. Every step runs, and the
-# target fails if any of them did. A top runs the tile's sign-off only when
-# no run is newer than the tile's views, so that the whole sequence signs
-# the tile off once.
-.PHONY: signoff top-signoff splits-signoff spine-signoff release
+# 1.1 and 1.2, both levels of the fast grade, the project's own checks on
+# the four tops, and the hand-off views of the 1.2 top and of the fast
+# grade, which take the flat timing reports from the checks. Every step
+# runs, and the target fails if any of them did. A top runs its tile's
+# sign-off only when no run is newer than the tile's views, so that the
+# whole sequence signs each tile off once.
+.PHONY: signoff top-signoff splits-signoff spine-signoff top-fast-signoff release
 TILE_SIGNOFF_REPORT = build/signoff/qdec_tile/report.json
-.PRECIOUS: $(TILE_SIGNOFF_REPORT)
+FAST_TILE_SIGNOFF_REPORT = build/signoff/qdec_tile_fast/report.json
+.PRECIOUS: $(TILE_SIGNOFF_REPORT) $(FAST_TILE_SIGNOFF_REPORT)
 
 $(TILE_SIGNOFF_REPORT): $(TILE_VIEWS)/qdec_tile.lef
 	$(MAKE) --no-print-directory tile-signoff
+
+$(FAST_TILE_SIGNOFF_REPORT): $(FAST_TILE_VIEWS)/qdec_tile.lef
+	$(MAKE) --no-print-directory tile-fast-signoff
 
 top-signoff: top-eco $(TILE_SIGNOFF_REPORT)
 	signoff run signoff/qdec_top.toml $(SIGNOFF_FLAGS)
@@ -258,9 +266,13 @@ splits-signoff: splits-eco $(TILE_SIGNOFF_REPORT)
 spine-signoff: spine-eco $(TILE_SIGNOFF_REPORT)
 	signoff run signoff/qdec_top-spine.toml $(SIGNOFF_FLAGS)
 
+top-fast-signoff: top-fast-eco $(FAST_TILE_SIGNOFF_REPORT)
+	signoff run signoff/qdec_top_fast.toml $(SIGNOFF_FLAGS)
+
 signoff:
 	@failed=; \
-	for target in tile-signoff top-signoff splits-signoff spine-signoff checks checks-splits checks-spine views; do \
+	for target in tile-signoff top-signoff splits-signoff spine-signoff tile-fast-signoff top-fast-signoff \
+	  checks checks-splits checks-spine checks-fast views views-fast; do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff failed:$$failed"; exit 1; fi

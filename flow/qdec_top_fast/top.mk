@@ -157,3 +157,26 @@ top-fast-equiv-final: $(FAST_TOP_ECO_RESULTS)/6_final.gds
 	@$(call equivalence,qdec_top,$(FAST_TOP_DIR)/equiv_final,$(FAST_TOP_ECO_RESULTS)/6_final.odb,$(FAST_TOP_DIR)/synth/stages,$(FAST_TOP_RTL),$(abspath $(FAST_TOP_MACRO_LIBS)),clk pclk)
 
 top-fast-ci: top-fast-place top-fast-check top-fast-check-faults top-fast-early
+
+# PATH CLASSES
+
+# Worst setup slack by path class at each stage of both fast levels, for the
+# run records. The final stage is read with its extracted parasitics.
+FAST_CLASSES = $(FAST_DIR)/classes
+FAST_CLASS_STAGES = 3_place 4_cts 5_1_grt 6_final
+
+.PHONY: fast-classes
+fast-classes:
+	rm -rf $(FAST_CLASSES) && mkdir -p $(FAST_CLASSES)
+	for stage in $(FAST_CLASS_STAGES); do \
+	  spef=; [ $$stage != 6_final ] || spef=CLASS_SPEF=$(abspath $(FAST_TILE_RESULTS))/6_final.spef; \
+	  $(call layout,$(FAST_TILE_CONFIG),$(FAST_TILE_DIR),run RUN_SCRIPT=$(abspath scripts/qdec_path_classes.tcl) \
+	    CLASS_STAGE=$$stage CLASS_REPORT=$(abspath $(FAST_CLASSES))/qdec_tile_$$stage.txt $$spef) \
+	    > $(FAST_CLASSES)/qdec_tile_$$stage.log 2>&1 || exit 1; \
+	  spef=; [ $$stage != 6_final ] || spef=CLASS_SPEF=$(abspath $(FAST_TOP_ECO_RESULTS))/6_final.spef; \
+	  results=; [ $$stage != 6_final ] || results=FLOW_VARIANT=eco; \
+	  $(call layout,$(FAST_TOP_CONFIG),$(FAST_TOP_DIR),run RUN_SCRIPT=$(abspath scripts/qdec_path_classes.tcl) \
+	    CLASS_STAGE=$$stage CLASS_REPORT=$(abspath $(FAST_CLASSES))/qdec_top_$$stage.txt $$spef $$results) \
+	    > $(FAST_CLASSES)/qdec_top_$$stage.log 2>&1 || exit 1; \
+	done
+	head -20 $(FAST_CLASSES)/*.txt
