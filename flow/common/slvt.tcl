@@ -55,8 +55,13 @@ foreach inst [$slvt_block getInsts] {
 set limit [expr {int($slvt_share * $cells)}]
 set leakage_before [slvt_leakage $slvt_corner]
 set wns_before [worst_slack -max -scene $slvt_corner]
-set below_before [llength [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 \
-  -slack_max $slvt_bar -scene $slvt_corner]]
+set paths_before [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 \
+  -slack_max $slvt_bar -scene $slvt_corner -sort_by_slack]
+set below_before [llength $paths_before]
+set endpoints_before [lmap path $paths_before {
+  format "  %7.1f ps  %s -> %s" [get_property $path slack] \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]
+}]
 
 set swapped {}
 set round 0
@@ -109,6 +114,8 @@ puts $report [format "SLVT: bar %.1f ps at %s, %d rounds, %d cells swapped, %d o
 puts $report [format "endpoints below the bar: %d before, %d after" $below_before $below_after]
 puts $report [format "functional setup WNS: %.1f ps before, %.1f ps after" $wns_before $wns_after]
 puts $report [format "leakage at %s: %.4g W before, %.4g W after" $slvt_corner $leakage_before $leakage_after]
+puts $report "ENDPOINTS BELOW THE BAR BEFORE THE SWAP"
+puts $report [join $endpoints_before "\n"]
 puts $report "SWAPPED CELLS"
 foreach name [lsort $swapped] {
   puts $report "  $name [[[$slvt_block findInst $name] getMaster] getName]"
