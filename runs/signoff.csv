@@ -34,6 +34,45 @@ qdec_tile,setup_slack_ns,0.139279
 qdec_tile,synth_cells,10313
 qdec_tile,timed_endpoints,13953
 qdec_tile,wire_length_um,61696.4
+qdec_tile_fast,bench_bist_cycles,2676
+qdec_tile_fast,bench_bist_ready_cycles,2634
+qdec_tile_fast,bench_cases,7
+qdec_tile_fast,bench_cut_writes_taken,4
+qdec_tile_fast,bench_cycles,10755
+qdec_tile_fast,bench_errors,0
+qdec_tile_fast,bench_first_windows,7
+qdec_tile_fast,bench_ingest_rows_per_kcycle,492.7
+qdec_tile_fast,bench_peak_end_ns,6163.2
+qdec_tile_fast,bench_peak_start_ns,703.2
+qdec_tile_fast,bench_repeat_transfers,2578
+qdec_tile_fast,bench_round_cycles_max,132
+qdec_tile_fast,bench_round_overhead_cycles,4
+qdec_tile_fast,bench_slots,64
+qdec_tile_fast,bench_split_sweep_cleared,9
+qdec_tile_fast,bench_split_sweep_counted,5
+qdec_tile_fast,bench_sweep_errors,40
+qdec_tile_fast,bench_sweep_okay,168
+qdec_tile_fast,bench_sweep_points,208
+qdec_tile_fast,bench_window_dropped,39
+qdec_tile_fast,bench_window_rows,1392
+qdec_tile_fast,bench_window_splits,25
+qdec_tile_fast,bench_window_windows,281
+qdec_tile_fast,bench_workload_cycles,7973
+qdec_tile_fast,bench_workload_pairs_per_kcycle,265.7
+qdec_tile_fast,bench_workload_rows_per_kcycle,55.9
+qdec_tile_fast,bench_workload_splits,40
+qdec_tile_fast,cell_area_um2,1955.94
+qdec_tile_fast,core_area_um2,3814.3
+qdec_tile_fast,die_area_um2,4057.61
+qdec_tile_fast,excepted_endpoints,0
+qdec_tile_fast,exceptions,3
+qdec_tile_fast,hold_slack_ns,0.010372
+qdec_tile_fast,period_ns,0.8
+qdec_tile_fast,power_mw,2.9349
+qdec_tile_fast,setup_slack_ns,0.066134
+qdec_tile_fast,synth_cells,10137
+qdec_tile_fast,timed_endpoints,13953
+qdec_tile_fast,wire_length_um,66098.6
 qdec_top,bench_bist_cycles,2652
 qdec_top,bench_bist_ready_cycles,2633
 qdec_top,bench_cases,7
@@ -150,3 +189,43 @@ qdec_top-splits,setup_slack_ns,0.067025
 qdec_top-splits,synth_cells,14708
 qdec_top-splits,timed_endpoints,21485
 qdec_top-splits,wire_length_um,277667
+qdec_top_fast,bench_bist_cycles,2676
+qdec_top_fast,bench_bist_ready_cycles,2634
+qdec_top_fast,bench_cases,7
+qdec_top_fast,bench_cut_writes_taken,4
+qdec_top_fast,bench_cycles,10755
+qdec_top_fast,bench_errors,0
+qdec_top_fast,bench_first_windows,7
+qdec_top_fast,bench_ingest_rows_per_kcycle,492.7
+qdec_top_fast,bench_peak_end_ns,6163.2
+qdec_top_fast,bench_peak_start_ns,703.2
+qdec_top_fast,bench_repeat_transfers,2578
+qdec_top_fast,bench_round_cycles_max,132
+qdec_top_fast,bench_round_overhead_cycles,4
+qdec_top_fast,bench_slots,64
+qdec_top_fast,bench_split_sweep_cleared,9
+qdec_top_fast,bench_split_sweep_counted,5
+qdec_top_fast,bench_sweep_errors,40
+qdec_top_fast,bench_sweep_okay,168
+qdec_top_fast,bench_sweep_points,208
+qdec_top_fast,bench_window_dropped,39
+qdec_top_fast,bench_window_rows,1392
+qdec_top_fast,bench_window_splits,25
+qdec_top_fast,bench_window_windows,281
+qdec_top_fast,bench_workload_cycles,7973
+qdec_top_fast,bench_workload_pairs_per_kcycle,265.7
+qdec_top_fast,bench_workload_rows_per_kcycle,55.9
+qdec_top_fast,bench_workload_splits,40
+qdec_top_fast,cell_area_um2,3283.53
+qdec_top_fast,core_area_um2,60806.7
+qdec_top_fast,die_area_um2,61770.4
+qdec_top_fast,excepted_endpoints,180
+qdec_top_fast,exceptions,14
+qdec_top_fast,hold_slack_ns,0.00791
+qdec_top_fast,max_delays_ns,0.8
+qdec_top_fast,period_ns,0.8
+qdec_top_fast,power_mw,64.8167
+qdec_top_fast,setup_slack_ns,0.038062
+qdec_top_fast,synth_cells,15010
+qdec_top_fast,timed_endpoints,21485
+qdec_top_fast,wire_length_um,265701
