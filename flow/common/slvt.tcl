@@ -94,8 +94,8 @@ while {$slvt < $limit} {
     if {$master eq "NULL"} {
       error "slvt: no master $twin"
     }
+    lappend swapped "$name [[$inst getMaster] getName] $twin"
     $inst swapMaster $master
-    lappend swapped $name
     incr slvt
   }
 }
@@ -116,9 +116,9 @@ puts $report [format "functional setup WNS: %.1f ps before, %.1f ps after" $wns_
 puts $report [format "leakage at %s: %.4g W before, %.4g W after" $slvt_corner $leakage_before $leakage_after]
 puts $report "ENDPOINTS BELOW THE BAR BEFORE THE SWAP"
 puts $report [join $endpoints_before "\n"]
-puts $report "SWAPPED CELLS"
-foreach name [lsort $swapped] {
-  puts $report "  $name [[[$slvt_block findInst $name] getMaster] getName]"
+puts $report "SWAPPED CELLS, with the master before and after"
+foreach entry [lsort $swapped] {
+  puts $report "  $entry"
 }
 close $report
 puts [format "slvt: %d cells swapped, %.1f%% SLVT, WNS %.1f -> %.1f ps" \
