@@ -233,6 +233,12 @@ pictures: $(TILE_RESULTS)/6_final.def
 	else \
 	  $(call picture,$(TOP_RESULTS)/3_5_place_dp.def,doc/images/qdec_top.png,$(TOP_TILE_VIEWS)/qdec_tile.lef); \
 	fi
+
+# The routed fast top, for the README's table of the fast grade.
+.PHONY: fast-picture
+fast-picture: $(FAST_TOP_ECO_RESULTS)/6_final.gds
+	$(call picture,$(FAST_TOP_ECO_RESULTS)/6_final.def,doc/images/qdec_top_fast.png,$(FAST_TILE_VIEWS)/qdec_tile.lef)
+
 include scripts/checks.mk
 include scripts/views.mk
 
