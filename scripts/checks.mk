@@ -14,6 +14,13 @@ TILE_CHAINS ?= build/qdec_tile/results/asap7/qdec_tile/base/scan_chains.txt
 TOP_CHAINS ?= build/qdec_top/results/asap7/qdec_top/base/scan_chains.txt
 TILE_LEF ?= build/qdec_tile/views/qdec_tile.lef
 
+# Each level's mode constraints are the stem's _func.sdc and _shift.sdc. A
+# miss is reported under a key that starts with the level's name.
+TILE_CONSTRAINTS ?= constraints/qdec_tile
+TOP_CONSTRAINTS ?= constraints/qdec_top
+TILE_KEY ?= qdec_tile
+TOP_KEY ?= qdec_top
+
 CHECK_CELL_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 CHECK_MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x28.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(TILE_LEF)
@@ -53,7 +60,7 @@ check-scan-tile:
 	scripts/qdec_check_sim_inputs --out $(CHECKS)/scan_tile --platform $(PLATFORM_DIR) \
 	  --netlist $(TILE_FINAL_NETLIST) --chains $(TILE_CHAINS) --bench qdec_tile_scan_tb \
 	  tb/netlist/qdec_scan_checker.sv tb/netlist/qdec_tile_scan_tb.sv
-	$(call run_bench,$(CHECKS)/scan_tile,qdec_tile_scan_tb,scan shift,qdec_tile_scan_shift)
+	$(call run_bench,$(CHECKS)/scan_tile,qdec_tile_scan_tb,scan shift,$(TILE_KEY)_scan_shift)
 
 check-scan-top:
 	rm -rf $(CHECKS)/scan_top
@@ -61,7 +68,7 @@ check-scan-top:
 	  --netlist $(TILE_FINAL_NETLIST) --netlist $(TOP_FINAL_NETLIST) \
 	  --chains $(TOP_CHAINS) --tile-chains $(TILE_CHAINS) --bench qdec_top_scan_tb \
 	  $(CHECK_RAM_MODELS) tb/netlist/qdec_scan_checker.sv tb/netlist/qdec_top_scan_tb.sv
-	$(call run_bench,$(CHECKS)/scan_top,qdec_top_scan_tb,scan shift,qdec_top_scan_shift)
+	$(call run_bench,$(CHECKS)/scan_top,qdec_top_scan_tb,scan shift,$(TOP_KEY)_scan_shift)
 
 check-reset: check-reset-tile check-reset-top
 
@@ -69,14 +76,14 @@ check-reset-tile:
 	rm -rf $(CHECKS)/reset_tile
 	scripts/qdec_check_sim_inputs --out $(CHECKS)/reset_tile --platform $(PLATFORM_DIR) \
 	  --netlist $(TILE_FINAL_NETLIST) tb/netlist/qdec_tile_reset_tb.sv
-	$(call run_bench,$(CHECKS)/reset_tile,qdec_tile_reset_tb,reset,qdec_tile_reset_unknown)
+	$(call run_bench,$(CHECKS)/reset_tile,qdec_tile_reset_tb,reset,$(TILE_KEY)_reset_unknown)
 
 check-reset-top:
 	rm -rf $(CHECKS)/reset_top
 	scripts/qdec_check_sim_inputs --out $(CHECKS)/reset_top --platform $(PLATFORM_DIR) \
 	  --netlist $(TILE_FINAL_NETLIST) --netlist $(TOP_FINAL_NETLIST) \
 	  $(CHECK_RAM_MODELS) tb/netlist/qdec_top_reset_tb.sv
-	$(call run_bench,$(CHECKS)/reset_top,qdec_top_reset_tb,reset,qdec_top_reset_unknown)
+	$(call run_bench,$(CHECKS)/reset_top,qdec_top_reset_tb,reset,$(TOP_KEY)_reset_unknown)
 
 # FLAT TIMING
 
@@ -89,6 +96,7 @@ FLAT_SESSIONS = $(foreach mode,func shift,$(foreach corner,slow fast,flat-timing
 $(FLAT_SESSIONS): flat-timing-%:
 	rm -rf $(CHECKS)/flat_timing/$* && mkdir -p $(CHECKS)/flat_timing/$*
 	CHECK_MODE=$(word 1,$(subst _, ,$*)) CHECK_CORNER=$(word 2,$(subst _, ,$*)) \
+	CHECK_SDC=$(TOP_CONSTRAINTS)_$(word 1,$(subst _, ,$*)).sdc \
 	CHECK_WORK=$(CHECKS)/flat_timing/$* PLATFORM_DIR=$(PLATFORM_DIR) \
 	CHECK_TILE_NETLIST=$(TILE_FINAL_NETLIST) CHECK_TOP_NETLIST=$(TOP_FINAL_NETLIST) \
 	CHECK_TILE_SPEF=$(TILE_SIGNOFF)/parasitics/$(if $(findstring slow,$*),SS,FF).spef \
@@ -97,26 +105,26 @@ $(FLAT_SESSIONS): flat-timing-%:
 	  || { tail -20 $(CHECKS)/flat_timing/$*.log; exit 1; }
 
 check-flat-timing: $(FLAT_SESSIONS)
-	scripts/qdec_check_flat_timing $(CHECKS)/flat_timing
+	scripts/qdec_check_flat_timing $(CHECKS)/flat_timing --key $(TOP_KEY)
 
 # LAYOUT TARGETS
 
 check-utilization:
-	scripts/qdec_check_layout utilization qdec_tile $(TILE_FINAL_DEF) $(CHECK_CELL_LEFS)
+	scripts/qdec_check_layout utilization $(TILE_KEY) $(TILE_FINAL_DEF) $(CHECK_CELL_LEFS)
 
 check-slvt: check-slvt-tile check-slvt-top
 
 check-slvt-tile:
-	scripts/qdec_check_layout slvt qdec_tile $(TILE_FINAL_DEF) $(CHECK_CELL_LEFS)
+	scripts/qdec_check_layout slvt $(TILE_KEY) $(TILE_FINAL_DEF) $(CHECK_CELL_LEFS)
 
 check-slvt-top:
-	scripts/qdec_check_layout slvt qdec_top $(TOP_FINAL_DEF) $(CHECK_CELL_LEFS) $(CHECK_MACRO_LEFS)
+	scripts/qdec_check_layout slvt $(TOP_KEY) $(TOP_FINAL_DEF) $(CHECK_CELL_LEFS) $(CHECK_MACRO_LEFS)
 
 # The tile's own drop is added to the top's drop at each tile placement.
 # The table is written to the checks' folder, and runs/ keeps a copy.
 check-ir:
 	scripts/qdec_check_ir --tile-run $(TILE_SIGNOFF) --top-run $(TOP_SIGNOFF) --top-def $(TOP_FINAL_DEF) \
-	  --table $(CHECKS)/ir_placements.rst
+	  --key $(TOP_KEY) --table $(CHECKS)/ir_placements.rst
 
 # IR MAPS
 
@@ -191,3 +199,32 @@ checks-spine:
 	  $(MAKE) --no-print-directory $$target $(SPINE_CHECK_SETTINGS) || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "checks of the 1.2 top failed:$$failed"; exit 1; fi
+
+# RELEASE 2.0
+
+# The 1.25 GHz grade takes every check at both levels, on its own netlists,
+# chain records, layouts, sign-off runs and mode constraints. Its top carries
+# the spine rule from the first route, so the spine check runs first and
+# names the nets that the flat timing records.
+FAST_CHECKS = build/checks/fast
+FAST_CHECK_SETTINGS = CHECKS=$(FAST_CHECKS) \
+  TILE_SIGNOFF=build/signoff/qdec_tile_fast TOP_SIGNOFF=build/signoff/qdec_top_fast \
+  TILE_FINAL_DEF=$(FAST_TILE_RESULTS)/6_final.def TOP_FINAL_DEF=$(FAST_TOP_ECO_RESULTS)/6_final.def \
+  TILE_CHAINS=$(FAST_TILE_RESULTS)/scan_chains.txt TOP_CHAINS=$(FAST_TOP_RESULTS)/scan_chains.txt \
+  TILE_LEF=$(FAST_TILE_VIEWS)/qdec_tile.lef \
+  TILE_CONSTRAINTS=constraints/qdec_tile_fast TOP_CONSTRAINTS=constraints/qdec_top_fast \
+  TILE_KEY=qdec_tile_fast TOP_KEY=qdec_top_fast \
+  SPINE_CHECK_DB=$(FAST_TOP_ECO_RESULTS)/6_final.odb FLAT_NETS=$(FAST_CHECKS)/spine/nets.txt \
+  SPINE_LAYERS='$(FAST_SPINE_LAYERS)' SPINE_RULE=$(FAST_SPINE_RULE)
+FAST_SPINE_LAYERS = $(shell sed -n 's/^export SPINE_LAYERS = //p' $(FAST_TOP_CONFIG))
+FAST_SPINE_RULE = $(shell sed -n 's/^export SPINE_RULE = //p' $(FAST_TOP_CONFIG))
+FAST_CHECK_TARGETS = check-spine $(CHECK_TARGETS)
+
+.PHONY: checks-fast
+
+checks-fast:
+	@failed=; \
+	for target in $(FAST_CHECK_TARGETS); do \
+	  $(MAKE) --no-print-directory $$target $(FAST_CHECK_SETTINGS) || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "checks of the fast grade failed:$$failed"; exit 1; fi

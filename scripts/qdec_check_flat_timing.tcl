@@ -7,6 +7,9 @@ set top_netlist $::env(CHECK_TOP_NETLIST)
 set tile_spef $::env(CHECK_TILE_SPEF)
 set top_spef $::env(CHECK_TOP_SPEF)
 set sdc constraints/qdec_top_${mode}.sdc
+if {[info exists ::env(CHECK_SDC)]} {
+  set sdc $::env(CHECK_SDC)
+}
 
 foreach input [list $tile_netlist $top_netlist $tile_spef $top_spef $sdc] {
   if {![file isfile $input]} {

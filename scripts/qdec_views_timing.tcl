@@ -9,6 +9,9 @@ set spef $::env(VIEW_SPEF)
 set macro_libraries $::env(VIEW_MACRO_LIBS)
 set report $::env(VIEW_REPORT)
 set sdc constraints/${level}_${mode}.sdc
+if {[info exists ::env(VIEW_CONSTRAINTS)]} {
+  set sdc $::env(VIEW_CONSTRAINTS)
+}
 
 foreach input [concat $netlist $spef $sdc $macro_libraries] {
   if {![file isfile $input]} {
