@@ -7,6 +7,8 @@ built in ASAP7 at 1.06 GHz (943 ps) as two levels. ``qdec_tile`` is a
 logic-only matcher that is hardened once and placed eight times, one patch per
 tile. ``qdec_top`` holds everything else: the event extractor, the distributor,
 the collector and readout, the register file, the memory BIST and nine SRAMs.
+Release 2.0 adds a 1.25 GHz (800 ps) grade of the same function, built
+again at both levels (see Fast grade).
 
 What is seen at the ports and registers, and the window, matching and packing
 rules, are given in *Verbena-QDEC interface* and are not repeated here.
@@ -510,3 +512,61 @@ the stage stops if it finds another count than the 14 that the spine script
 builds. A project check fails when a spine net lacks the rule, or when a
 segment on M6 or M7 is narrower than the rule's width or nearer another
 net's metal than its spacing.
+
+Fast grade (release 2.0)
+------------------------
+
+Release 2.0 adds a 1.25 GHz grade, ``qdec_tile_fast`` and
+``qdec_top_fast``, with release 1.2's function implemented again from RTL
+to GDS at both levels. The 1.06 GHz grade stays as released and builds as
+before. Both grades take the period and the budgets from one table
+(``constraints/qdec_grade.tcl``), which each grade's mode files name.
+
+================================  ===============  ===============
+Item                              1.06 GHz         1.25 GHz
+================================  ===============  ===============
+``clk`` in ``func``               943 ps           800 ps
+syndrome port (40%)               377 ps           320 ps
+correction port (50%)             472 ps           400 ps
+tile ports outside / inside       566 / 377 ps     480 / 320 ps
+crossings, ``set_max_delay``      943 ps           800 ps
+APB, scan, ``shift``              unchanged        unchanged
+================================  ===============  ===============
+
+Uncertainty, corners, OCV and every other target are those of the
+1.06 GHz grade. The RTL and testbench are release 1.2's (the frozen
+sources with the 1.1 patches); no RTL change was needed, so the latencies,
+the ports and the registers are as in doc/interface.rst. The bench runs at
+800 ps (``+period_ns=0.8``).
+
+The fast grade differs from the released one in four places, each derived
+in a run record:
+
+- Constraints. The fast tile's flow gives ``scan_en`` six core cycles and
+  ``test_mode`` no setup check, as the top's flow constraints do. At
+  800 ps their paths into the root clock gates' test enables could not be
+  met, and repair added area for them (runs/qdec_fast_trial.rst). Sign-off
+  times them only in their modes, as before.
+- SLVT. After the repairs at global route, every cell on the worst path to
+  an endpoint below 60 ps at the slow corner takes its SLVT twin, at both
+  levels, up to a fifth of the cells. Repair itself may not choose SLVT.
+  The bar keeps about 50 ps of slack inside the tile, which its timing
+  view needs for a minimum period under 800 ps, and 10 ps for the detailed
+  route (runs/qdec_fast_slvt.rst). The swap covers the tile's broadcast
+  into the slots' distance update and the top's window counters.
+- Outline. The fast tile routed at 51.8% of the released core, so it keeps
+  the released outline, pins and grid. The top's strips grow with its
+  synthesis at 800 ps, and the array moves 0.432 um east; the floorplan,
+  bumps and feed points are derived again by the same scripts
+  (runs/qdec_fast_outline.rst).
+- Clock spine. The fast top routes its spine on release 1.2's rule from the
+  first global route, and the strip feeds' delay stubs take the rule on
+  their own layers (runs/qdec_top_fast_spine.rst).
+
+The power budget scales with the clock. The SRAM estimates of 1.5 mW for a
+bank and 0.8 mW for the 64x28 macro hold for a macro accessed every cycle
+at 1.06 GHz. At 1.25 GHz they become 1.77 mW and 0.94 mW (15.1 mW in all,
+estimates). Sign-off's power analysis charges the SRAMs' per-edge energy
+at the faster clock, about 3.49 mW each (31.4 mW in all), again on the
+high side. The fast top's peak workload draws 64.8 mW at sign-off, against
+55.0 mW for release 1.2, and the drop limits are the same.
