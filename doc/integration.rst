@@ -11,7 +11,8 @@ specified in *Verbena-QDEC interface* and the design in *Verbena-QDEC
 specification*. These notes give what the chip team needs to place, clock,
 power and test the block.
 
-These notes describe release 1.2. Release 1.1 added the ``SPLITS`` counter
+These notes describe release 1.2, and the last section the 1.25 GHz grade
+of release 2.0. Release 1.1 added the ``SPLITS`` counter
 to the routed top of release 1.0 by an ECO; release 1.2 changes only metal:
 the top's clock spine is routed again on M6 and M7 under a non-default rule
 (minimum width, double spacing), with the same netlist, cells and function
@@ -382,6 +383,66 @@ The SRAM figure comes from the kit's Liberty, which charges 1.345 pJ on every
 clock edge whether the macro is accessed or not. The specification's estimate
 for the SRAMs is 12.8 mW, so the block total is likely to be high by about
 14 mW.
+
+The 1.25 GHz grade
+------------------
+
+``qdec_top_fast`` is the same block built again for an 800 ps core clock,
+with the same function, ports, registers, pin edges and layers, bumps,
+clocks, resets and scan as above. It is a separate hard block with views of
+its own (``make views-fast`` into ``build/views_fast``), and it is placed in
+place of ``qdec_top``, not beside it. What differs for the team that places
+it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``qdec_top``, release 1.2
+     - ``qdec_top_fast``
+   * - outline
+     - 196.398 x 313.47 um
+     - 196.884 x 313.740 um
+   * - west pins (M4)
+     - y 143.9 to 169.6, ``clk`` at 156.5
+     - y 144.0 to 169.7, ``clk`` at 156.7
+   * - east pins (M6)
+     - y 139.9 to 173.9
+     - y 140.0 to 173.9
+   * - north pins (M5)
+     - x 82.5 to 114.0
+     - x 82.7 to 114.2
+   * - south pins (M5)
+     - x 3.2 to 193.0
+     - x 3.2 to 193.5
+   * - ``clk``
+     - 943 ps
+     - 800 ps
+   * - syndrome port budget
+     - 377 ps
+     - 320 ps
+   * - correction port budget
+     - 472 ps
+     - 400 ps
+   * - root to any flop, skew (SS)
+     - 369.5 ps, 44.6 ps
+     - 366.1 ps, 35.1 ps
+   * - peak-workload power
+     - 55.0 mW
+     - 64.8 mW (tiles 23.5 mW, SRAMs 31.4 mW estimate, top 9.9 mW)
+   * - drop at workload power, top's share
+     - 1.11% and 1.13%
+     - 1.28% and 1.34%
+   * - SLVT cells
+     - none
+     - 1.8% of the tile's, 0.3% of the top's
+
+The pin order file of the fast views gives each pin's exact place; every
+pin keeps its edge, layer and order. The APB, scan and ``shift`` budgets
+and the reset and crossing rules are unchanged. The bumps are the same 12
+VDD and 12 VSS on the 50 um grid from the block's lower-left corner. The
+SRAM estimates of the specification scale with the clock to 15.1 mW, so
+the fast block's total is likely to be high by about 16 mW.
 
 Open items
 ----------

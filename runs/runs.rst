@@ -265,3 +265,44 @@ of the core.
      - as in the runs above
      - 0
      - 1.1 and 1.2 tops 3,262.0 um2 (64.1%)
+   * - fast tile and top, qdec_fast_trial, trial at 800 ps
+     - whole flow; sign-off of the tile, slack check of the top
+     - tile +55.6 ps, top +6.9 ps, tile view's minimum period 801.6 ps
+       (``min_period`` -1.6 ps at the top)
+     - 0
+     - tile +9.6 ps, top +8.2 ps
+     - top 4 tracks on 2 gcell edges
+     - 0
+     - tile 1,992.9 um2 (52.2%), top not recorded
+   * - fast tile, qdec_fast_trial, ``scan_en`` six cycles in the flow only
+     - routed, the flow's extraction
+     - flow -9.7 ps (``test_mode``), functional +54.8 ps
+     - -9.7 ps
+     - +26.2 ps (SS)
+     - not recorded
+     - 0
+     - 2,010.7 um2 (52.7%)
+   * - fast tile, qdec_fast_trial, ``test_mode`` without setup only
+     - routed, the flow's extraction, timing view
+     - flow -31.9 ps (``scan_en``), functional +46.8 ps, view 791.1 ps
+     - -31.9 ps
+     - +31.7 ps (SS)
+     - not recorded
+     - 0
+     - 2,010.7 um2 (52.7%)
+   * - fast tile, qdec_fast_trial, both scan-control exceptions
+     - routed, the flow's extraction, timing view
+     - +44.1 ps, view 798.0 ps
+     - 0
+     - +30.1 ps (SS)
+     - not recorded
+     - 0
+     - 1,987.4 um2 (52.1%)
+   * - fast tile and top, qdec_fast_slvt, SLVT below 60 ps, kept
+     - whole sign-off runs of ``qdec_tile_fast`` and ``qdec_top_fast``
+     - tile +66.1 ps, top +38.1 ps, view 771.2 ps
+     - 0
+     - tile +10.4 ps, top +7.9 ps
+     - top 4 tracks on 2 gcell edges
+     - 0
+     - tile 1,976.5 um2 (51.8%), top 3,283.5 um2 of cells (sign-off)
