@@ -246,9 +246,10 @@ include scripts/views.mk
 
 # Both levels of release 1.0 from a clean checkout, the tile first because
 # the top's level check needs its passing run, then the ECO tops of release
-# 1.1 and 1.2, both levels of the fast grade, the project's own checks on
-# the four tops, and the hand-off views of the 1.2 top and of the fast
-# grade, which take the flat timing reports from the checks. Every step
+# 1.1 and 1.2, both levels of the fast grade with the equivalence proofs of
+# their final netlists, the project's own checks on the four tops, and the
+# hand-off views of the 1.2 top and of the fast grade, which take the flat
+# timing reports from the checks. Every step
 # runs, and the target fails if any of them did. A top runs its tile's
 # sign-off only when no run is newer than the tile's views, so that the
 # whole sequence signs each tile off once.
@@ -278,6 +279,7 @@ top-fast-signoff: top-fast-eco $(FAST_TILE_SIGNOFF_REPORT)
 signoff:
 	@failed=; \
 	for target in tile-signoff top-signoff splits-signoff spine-signoff tile-fast-signoff top-fast-signoff \
+	  tile-fast-equiv-final top-fast-equiv-final \
 	  checks checks-splits checks-spine checks-fast views views-fast; do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
