@@ -1,3 +1,96 @@
+Release 2.0
+===========
+
+Release 2.0 is commit 0d13061. A fresh clone of it, in a new folder with an
+empty build folder, ran ``make release``. It rebuilt the 1.06 GHz grade as
+for release 1.2 (both levels of release 1.0, then the 1.1 and 1.2 ECOs),
+then both levels of the 1.25 GHz grade from RTL to GDS, and signed off all
+six configurations with the release bars. It then ran the project's checks
+on the four tops and built the hand-off views of the 1.2 top and of the
+fast grade::
+
+  SIGNOFF PASS qdec_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+  SIGNOFF PASS qdec_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  SIGNOFF PASS qdec_top-splits: 31 passed; not applicable: antenna, rebuilt, faults
+  SIGNOFF PASS qdec_top-spine: 31 passed; not applicable: antenna, rebuilt, faults
+  SIGNOFF PASS qdec_tile_fast: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+  SIGNOFF PASS qdec_top_fast: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  views: 41 files, 0 faults
+  views: 41 files, 0 faults
+
+The six reports carry ``"release": true`` and an empty list of checks not
+run. The record check passed at each level (37, 38, 42, 42, 41 and 42
+items against ``runs/signoff.csv``). The 1.06 GHz grade now takes its
+period and budgets from the grade table, and its figures equal those of
+release 1.2 below: setup +139.3 ps in the tile, +69.2, +67.0 and +66.2 ps
+in the three tops, flat setup +47.6 ps and hold +8.5 ps, and the same drop
+table. ``signoff/pending`` is empty.
+
+``make release`` ended with exit status 0 after 92.7 minutes on eight
+layout threads, against 72.0 for release 1.2. The fast grade's two
+sign-off runs, its checks and its views took the difference. CI ran beside
+it for its first 16 minutes.
+
+CI (``.ci/run`` in another fresh clone of 0d13061, empty HOME) passed in
+16.3 minutes. It now also takes the fast tile through global placement,
+its floorplan checks, its equivalence proof and its early sign-off, and
+runs the fast configurations' lock check and the fast top's bench at
+800 ps.
+
+Sign-off of the fast grade
+--------------------------
+
+::
+
+  qdec_tile_fast
+  setup_slack_ns 0.066134, hold_slack_ns 0.010372, power_mw 2.9349, ir_drop_pct 0.306
+  slew/func/TT 30.399 ps (at most 60), pair_data[3]$_DFF_P_/CLK; 0 of 2719 pins over
+
+  qdec_top_fast
+  setup/func/SS 0.038062 ns (at least 0), u_distributor.g_patch[1].u_fifo.read_pointer[0]$_SDFFE_PP0P_/QN to u_extractor.close_base[14]$_DFF_P_/D
+  min_period/func/SS 0.028781 ns (at least 0), g_tile[0].u_tile/clk
+  hold/func/FF 0.00791 ns (at least 0), u_extractor.row_mask[5]$_DFFE_PP_/QN to u_extractor.u_encoder.mask[10]$_DFFE_PP_/SI
+  slew/func/TT 38.84 ps (at most 60), u_collector.write_data[173]$_DFF_P_/CLK; 0 of 4036 pins over
+  drop/VDD 1.2823 % (at most 1.4), 8.98 mV at u_previous_round.u_macro (17.203, 155.088)
+  drop/VSS 1.3376 % (at most 1.4), 9.36 mV at g_bank[7].u_bank.u_macro (191.84, 270.576)
+  total 64.82 mW on the run workload, mode func, corner TT
+  qdec_tile build/signoff/qdec_tile_fast/report.json says PASS
+
+Routing, DRC and LVS found nothing at either level. Sign-off's ``equiv``
+compared each fast level's final netlist with its synthesis. The
+equivalence checker proved both final netlists equal to the fast RTL
+(``make tile-fast-equiv-final`` and ``make top-fast-equiv-final``, with
+``scan_en`` low and the SRAMs and tiles compared at their pins at the top).
+Those two proofs ran after the release run, on a build whose final DEFs
+are identical to the run's, and ``make signoff`` now runs them too. The
+bench's 11 runs at 800 ps,
+``bist`` among them, passed on the RTL, on each level's synthesis and on
+each final netlist from three random starts and from all ones. The round
+overhead is 4 cycles (132 at 64 slots), as at 1.06 GHz.
+
+Project checks on the fast grade
+--------------------------------
+
+::
+
+  spine check: PASS
+  scan shift: 40 chains, longest 680, 712 cycles, 853480 comparisons, 0 mismatches
+  reset: 16 clk and 4 pclk cycles of reset, 300 clk cycles checked, 0 with an unknown control output
+  flat_func_slow setup worst 26.7 ps, TNS 0.0 ps, 0 failing
+  flat_func_fast hold worst 7.9 ps, TNS 0.0 ps, 0 failing
+  flat_shift_fast hold worst 7.9 ps, TNS 0.0 ps, 0 failing
+  func slow insertion_ps 366.1 (g_tile[6].u_tile/g_slot[20].u_slot.slot_event[11]$_DFF_P_/CLK), at most 590
+  func slow skew_ps 35.1, at most 100
+  qdec_tile_fast_utilization_pct 51.8% (1976.5 of 3814.3 um2 of rows), limit 52%
+  qdec_tile_fast_slvt_pct 1.8% (202 of 11177 cells), limit 28%
+  qdec_top_fast_slvt_pct 0.3% (72 of 22967 cells), limit 28%
+  The worst VSS placement is g_tile[7].u_tile at 1.08%.
+
+The per-placement drop table is ``runs/qdec_top_fast_ir_placements.rst``,
+written by ``scripts/qdec_check_ir`` in this run. The flat setup path is
+``syn_tvalid`` to ``decoder_empty`` at the slow corner, in the syndrome
+port's 320 ps.
+
 Release 1.2
 ===========
 

@@ -306,3 +306,12 @@ of the core.
      - top 4 tracks on 2 gcell edges
      - 0
      - tile 1,976.5 um2 (51.8%), top 3,283.5 um2 of cells (sign-off)
+   * - all levels, release 2.0, make release on a clean checkout of 0d13061
+     - whole sign-off runs with the release bars of six configurations,
+       checks on the four tops and both sets of views
+     - 1.06 GHz as for release 1.2; fast tile +66.1 ps, fast top +38.1 ps
+     - 0
+     - fast tile +10.4 ps, fast top +7.9 ps
+     - as in the runs above
+     - 0
+     - fast tile 1,976.5 um2 (51.8%), fast top 3,283.5 um2 of cells
