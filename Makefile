@@ -170,6 +170,7 @@ tile-ci: tile-global-place tile-check tile-check-faults tile-equiv tile-early
 include flow/qdec_top/top.mk
 include flow/qdec_tile_fast/tile.mk
 include flow/qdec_top_fast/top.mk
+include flow/qdec_top_wide/top.mk
 
 # FUNCTION AND DOCUMENTS
 

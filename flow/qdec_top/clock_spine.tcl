@@ -24,7 +24,8 @@ foreach iterm [$clock_net getITerms] {
 }
 set columns [lsort -integer -unique $columns]
 set rows [lsort -integer -unique $rows]
-lassign $columns west_x east_x
+set west_x [lindex $columns 0]
+set east_x [lindex $columns end]
 set array_left $west_x
 set array_right [expr {$east_x + $tile_width}]
 set array_bottom [lindex $rows 0]
@@ -32,14 +33,34 @@ set array_top [expr {[lindex $rows end] + $tile_height}]
 set middle_x [expr {($west_x + $tile_width + $east_x) / 2}]
 set middle_y [expr {($array_bottom + $array_top) / 2}]
 
-# The spine is tapped in the channel above each tile row, where both tiles of
-# the row have their clock pins, so that the two branches are mirror images.
-# The top row is tapped as far above it, in the north strip.
+# The spine is tapped in the channel above each tile row, where the row's
+# tiles have their clock pins. The top row is tapped as far above it, in the
+# north strip.
 set row_channel [expr {[lindex $rows 1] - [lindex $rows 0] - $tile_height}]
 set tap_y [lmap y $rows {expr {$y + $tile_height + $row_channel / 2}}]
-set lower_y [expr {([lindex $tap_y 0] + [lindex $tap_y 1]) / 2}]
-set upper_y [expr {([lindex $tap_y 2] + [lindex $tap_y 3]) / 2}]
-set spine_y [expr {($lower_y + $upper_y) / 2}]
+
+# The array is cut in two halves across its longer side, rows or columns.
+# Each half's buffer stands at the middle of its taps, and the spine buffer
+# between the two, so that every branch to a tap is a mirror image of the
+# others.
+set split_rows [expr {[llength $rows] > [llength $columns]}]
+set half_names [expr {$split_rows ? {lower upper} : {west east}}]
+foreach half {0 1} {
+  set half_rows $rows
+  set half_columns $columns
+  if {$split_rows} {
+    set count [expr {[llength $rows] / 2}]
+    set half_rows [lrange $rows [expr {$half * $count}] [expr {($half + 1) * $count - 1}]]
+  } else {
+    set count [expr {[llength $columns] / 2}]
+    set half_columns [lrange $columns [expr {$half * $count}] [expr {($half + 1) * $count - 1}]]
+  }
+  set half_x($half) [expr {([lindex $half_columns 0] + $tile_width + [lindex $half_columns end]) / 2}]
+  set half_y($half) [expr {([lindex $tap_y [lsearch $rows [lindex $half_rows 0]]] \
+    + [lindex $tap_y [lsearch $rows [lindex $half_rows end]]]) / 2}]
+}
+set spine_x [expr {($half_x(0) + $half_x(1)) / 2}]
+set spine_y [expr {($half_y(0) + $half_y(1)) / 2}]
 
 # LEGAL SITES
 
@@ -143,20 +164,26 @@ set pin_box [[$block findBTerm clk] getBBox]
 set input_net [clock_buffer clock_input $spine_master $clock_net [expr {[$pin_box xMax] + 2 * $dbu}] \
   [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}] 1]
 set root_net [clock_buffer clock_root $spine_master $input_net $middle_x $middle_y 1]
-set spine_net [clock_buffer clock_spine $spine_master $root_net $middle_x $spine_y 1]
-set lower_net [clock_buffer clock_spine_lower $spine_master $spine_net $middle_x $lower_y 1]
-set upper_net [clock_buffer clock_spine_upper $spine_master $spine_net $middle_x $upper_y 1]
+set spine_net [clock_buffer clock_spine $spine_master $root_net $spine_x $spine_y 1]
+foreach half {0 1} {
+  set half_net($half) [clock_buffer clock_spine_[lindex $half_names $half] $spine_master $spine_net \
+    $half_x($half) $half_y($half) 1]
+}
 
-# Each row taps the spine in the channel above it, and each of its tiles
-# takes a buffer straight above its clock pin. The two halves of the spine
-# drive four such buffers each over mirrored wires, and the short wire to the
-# pin keeps its slew low.
+# Each tile takes a buffer straight above its clock pin, on its row's tap.
+# The two halves of the spine drive four such buffers each over mirrored
+# wires, and the short wire to the pin keeps its slew low.
 foreach entry $tiles {
   lassign $entry iterm y
   set row [lsearch -exact $rows $y]
+  set column [lsearch -exact $columns [lindex [[$iterm getInst] getLocation] 0]]
   lassign [$iterm getAvgXY] found pin_x pin_y
   regexp {[0-9]+} [[$iterm getInst] getName] index
-  set feed [expr {$row < 2 ? $lower_net : $upper_net}]
+  if {$split_rows} {
+    set feed $half_net([expr {$row >= [llength $rows] / 2}])
+  } else {
+    set feed $half_net([expr {$column >= [llength $columns] / 2}])
+  }
   set branch_net [clock_buffer clock_branch_$index $spine_master $feed $pin_x [lindex $tap_y $row] 1]
   $iterm disconnect
   $iterm connect $branch_net

@@ -31,6 +31,17 @@ if {[llength $tiles] != 8 || [llength $banks] != 8 || [llength $small_rams] != 1
 }
 set small_ram [lindex $small_rams 0]
 
+# ARRAY SHAPE
+
+# The released top has two columns of four tiles. A derivative sets its own
+# shape, and tile k stands at column k mod columns from the west and row k
+# div columns from the south.
+set columns [expr {[info exists ::env(TILE_COLUMNS)] ? $::env(TILE_COLUMNS) : 2}]
+set rows [expr {[info exists ::env(TILE_ROWS)] ? $::env(TILE_ROWS) : 4}]
+if {$columns * $rows != [llength $tiles]} {
+  error "floorplan: $columns columns of $rows rows do not hold [llength $tiles] tiles"
+}
+
 set tile_width [[[lindex $tiles 0] getMaster] getWidth]
 set tile_height [[[lindex $tiles 0] getMaster] getHeight]
 set bank_width [[[lindex $banks 0] getMaster] getWidth]
@@ -78,8 +89,8 @@ set row_channel [expr {$row_pitch - $tile_height}]
 if {$column_channel <= 2 * $halo + $row_height || $row_channel <= 2 * $halo + $row_height} {
   error "floorplan: channels of [expr {double($column_channel) / $dbu}] and [expr {double($row_channel) / $dbu}] um leave no rows"
 }
-set array_width [expr {$column_pitch + $tile_width}]
-set array_height [expr {3 * $row_pitch + $tile_height}]
+set array_width [expr {($columns - 1) * $column_pitch + $tile_width}]
+set array_height [expr {($rows - 1) * $row_pitch + $tile_height}]
 
 # Both banks of a tile row stand beside it. Where the row pitch holds two
 # banks they form one column. Otherwise the pair stands side by side, and the
@@ -87,6 +98,17 @@ set array_height [expr {3 * $row_pitch + $tile_height}]
 set bank_gap [expr {2 * $halo}]
 set one_column [expr {$row_pitch >= 2 * $bank_height + $bank_gap}]
 set bank_columns [expr {$one_column ? 1 : 2}]
+
+# A short top stacks its banks instead, BANK_STACK to a column. Pins lie on
+# a bank's west edge, so every column but the first keeps a gap of
+# BANK_ACCESS_UM of rows on that side for the registers that drive and read
+# it. The first column faces the strip's logic.
+if {[info exists ::env(BANK_STACK)]} {
+  set bank_stack $::env(BANK_STACK)
+  set bank_columns [expr {([llength $banks] + $bank_stack - 1) / $bank_stack}]
+  set access_gap [expr {2 * $halo + round($::env(BANK_ACCESS_UM) * $dbu)}]
+  set access_gap [expr {($access_gap + $site_width - 1) / $site_width * $site_width}]
+}
 
 # STRIPS
 
@@ -99,6 +121,9 @@ set ::unit_strips {
   u_extractor west u_distributor west u_previous_round west u_core_reset_sync west
   u_collector east u_readout east g_bank east
   u_bridge north u_regs north u_bist north u_apb_reset_sync north u_bridge_reset_sync north
+}
+if {[info exists ::env(GLUE_STRIPS)]} {
+  lappend ::unit_strips {*}$::env(GLUE_STRIPS)
 }
 set growth 1.3
 set fill 0.5
@@ -123,13 +148,20 @@ set west_logic [expr {round($strip_area(west) / $core_guess)}]
 set west [expr {$west_logic + $small_width + 2 * $halo}]
 set west [expr {($edge_x + $west + $origin_step - 1) / $origin_step * $origin_step - $edge_x}]
 set east_logic [expr {round($strip_area(east) / $core_guess)}]
-set east [expr {$east_logic + 2 * $halo + $bank_columns * $bank_width + ($bank_columns - 1) * $bank_gap}]
+set column_gap [expr {[info exists bank_stack] ? $access_gap : $bank_gap}]
+set east [expr {$east_logic + 2 * $halo + $bank_columns * $bank_width + ($bank_columns - 1) * $column_gap}]
 set core_width [expr {$west + $array_width + $east}]
 set core_width [expr {($core_width + $site_width - 1) / $site_width * $site_width}]
 
 set ::north_band_width [expr {$array_width + 2 * $halo}]
 set north_logic [expr {round($strip_area(north) / $::north_band_width)}]
 set north [expr {max($band_min, $north_logic + $halo)}]
+
+# Where the top row's pins carry the tile wiring along several columns, the
+# north strip is a corridor as tall as a row channel.
+if {[info exists ::env(NORTH_CORRIDOR)] && $::env(NORTH_CORRIDOR)} {
+  set north [expr {max($north, $row_channel)}]
+}
 set south $band_min
 set north [expr {($north + $row_height - 1) / $row_height * $row_height}]
 set core_height [expr {$south + $array_height + $north}]
@@ -148,8 +180,8 @@ set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" [expr {$edge_x * $um}] [expr 
 set array_x [expr {$edge_x + $west}]
 set array_y [expr {$edge_y + $south}]
 foreach inst $tiles index {0 1 2 3 4 5 6 7} {
-  set x [expr {$array_x + ($index % 2) * $column_pitch}]
-  set y [expr {$array_y + ($index / 2) * $row_pitch}]
+  set x [expr {$array_x + ($index % $columns) * $column_pitch}]
+  set y [expr {$array_y + ($index / $columns) * $row_pitch}]
   $inst setOrient R0
   $inst setLocation $x $y
   $inst setPlacementStatus FIRM
@@ -164,19 +196,36 @@ foreach inst $tiles index {0 1 2 3 4 5 6 7} {
 set middle_y [expr {$array_y + $array_height / 2}]
 set outer_x [expr {$edge_x + $core_width - $bank_width}]
 set inner_x [expr {$outer_x - ($bank_columns - 1) * ($bank_width + $bank_gap)}]
-foreach inst $banks index {0 1 2 3 4 5 6 7} {
-  set row_middle [expr {$array_y + ($index / 2) * $row_pitch + $tile_height / 2}]
-  if {$one_column} {
-    set x $outer_x
-    set y [expr {$row_middle + ($index % 2 ? $bank_gap / 2 : -$bank_gap / 2 - $bank_height)}]
-  } else {
-    set x [expr {$index % 2 ? $outer_x : $inner_x}]
-    set y [expr {$row_middle - $bank_height / 2}]
+if {![info exists bank_stack]} {
+  foreach inst $banks index {0 1 2 3 4 5 6 7} {
+    set row_middle [expr {$array_y + ($index / 2) * $row_pitch + $tile_height / 2}]
+    if {$one_column} {
+      set x $outer_x
+      set y [expr {$row_middle + ($index % 2 ? $bank_gap / 2 : -$bank_gap / 2 - $bank_height)}]
+    } else {
+      set x [expr {$index % 2 ? $outer_x : $inner_x}]
+      set y [expr {$row_middle - $bank_height / 2}]
+    }
+    set y [expr {$y / $m5_pitch * $m5_pitch}]
+    $inst setOrient R0
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
   }
-  set y [expr {$y / $m5_pitch * $m5_pitch}]
-  $inst setOrient R0
-  $inst setLocation $x $y
-  $inst setPlacementStatus FIRM
+} else {
+  # Stacked banks fill their columns from the south, bank k in column k div
+  # BANK_STACK from the west, and each column is centred on the array. The
+  # halos of neighbours in a column touch, so no rows are left between them.
+  foreach inst $banks index {0 1 2 3 4 5 6 7} {
+    set column [expr {$index / $bank_stack}]
+    set count [expr {min($bank_stack, [llength $banks] - $column * $bank_stack)}]
+    set stack_height [expr {$count * $bank_height + ($count - 1) * $bank_gap}]
+    set x [expr {$outer_x - ($bank_columns - 1 - $column) * ($bank_width + $access_gap)}]
+    set y [expr {$middle_y - $stack_height / 2 + ($index % $bank_stack) * ($bank_height + $bank_gap)}]
+    set y [expr {$y / $m5_pitch * $m5_pitch}]
+    $inst setOrient R0
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+  }
 }
 
 # The previous-round memory faces the syndrome pins at mid-height, with its

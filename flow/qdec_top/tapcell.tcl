@@ -21,20 +21,26 @@ foreach inst [$block getInsts] {
 }
 set columns [lsort -integer -unique $columns]
 set rows [lsort -integer -unique $rows]
-if {[llength $columns] != 2 || [llength $rows] != 4} {
-  error "channels: expected two columns and four rows of tiles"
+set expected_columns [expr {[info exists ::env(TILE_COLUMNS)] ? $::env(TILE_COLUMNS) : 2}]
+set expected_rows [expr {[info exists ::env(TILE_ROWS)] ? $::env(TILE_ROWS) : 4}]
+if {[llength $columns] != $expected_columns || [llength $rows] != $expected_rows} {
+  error "channels: expected $expected_columns columns and $expected_rows rows of tiles"
 }
 
-lassign $columns west_x east_x
+set west_x [lindex $columns 0]
+set east_x [lindex $columns end]
 set channels {}
 foreach lower [lrange $rows 0 end-1] upper [lrange $rows 1 end] {
   lappend channels [list $west_x [expr {$lower + $tile_height}] [expr {$east_x + $tile_width}] $upper]
 }
+set row_channels [llength $channels]
 
-# The middle column's pieces stop at the channels between tile rows, because
+# The column channels' pieces stop at the channels between tile rows, because
 # the placer's fence check fails on cells where two boxes overlap.
 foreach row $rows {
-  lappend channels [list [expr {$west_x + $tile_width}] $row $east_x [expr {$row + $tile_height}]]
+  foreach left [lrange $columns 0 end-1] right [lrange $columns 1 end] {
+    lappend channels [list [expr {$left + $tile_width}] $row $right [expr {$row + $tile_height}]]
+  }
 }
 
 # TAPS
@@ -45,7 +51,7 @@ foreach row $rows {
 # the taps are in.
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set cuts {}
-foreach channel [lrange $channels 0 2] {
+foreach channel [lrange $channels 0 [expr {$row_channels - 1}]] {
   lassign $channel x1 y1 x2 y2
   lappend cuts [odb::dbBlockage_create $block [expr {$x1 - $site_width}] $y1 $x1 $y2]
   lappend cuts [odb::dbBlockage_create $block $x2 $y1 [expr {$x2 + $site_width}] $y2]

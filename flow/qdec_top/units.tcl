@@ -6,9 +6,32 @@ proc strips_of_cells {block unit_strips} {
   set strip_of [dict create]
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    regsub {\\?\[.*} [lindex [split [$inst getName] .] 0] {} unit
+    regsub {\\?\[.*|\$.*} [lindex [split [$inst getName] .] 0] {} unit
     if {![$master isBlock] && [$master isSequential] && [dict exists $unit_strips $unit]} {
       dict set strip_of [$inst getName] [dict get $unit_strips $unit]
+    }
+  }
+
+  # The scan flops have an inverted output only, so most registers drive an
+  # inverter first. Where that inverter also feeds a far strip, the vote
+  # below can pull it away from its register and make every path through
+  # it cross the die twice. STRIP_FOLLOW_REGISTER keeps it with the register.
+  if {[info exists ::env(STRIP_FOLLOW_REGISTER)] && $::env(STRIP_FOLLOW_REGISTER)} {
+    foreach {name strip} $strip_of {
+      foreach iterm [[$block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isOutputSignal] || $net eq "NULL"} {
+          continue
+        }
+        foreach load [$net getITerms] {
+          set inst [$load getInst]
+          set master [$inst getMaster]
+          if {[$load isInputSignal] && ![$master isBlock] && ![$master isSequential]
+              && [regexp {^(INV|BUF)} [$master getName]] && ![dict exists $strip_of [$inst getName]]} {
+            dict set strip_of [$inst getName] $strip
+          }
+        }
+      }
     }
   }
 
