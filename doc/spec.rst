@@ -570,3 +570,38 @@ estimates). Sign-off's power analysis charges the SRAMs' per-edge energy
 at the faster clock, about 3.49 mW each (31.4 mW in all), again on the
 high side. The fast top's peak workload draws 64.8 mW at sign-off, against
 55.0 mW for release 1.2, and the drop limits are the same.
+
+At that power the top's share of the drop is 1.34% on VSS and 1.28% on VDD,
+against its 1.4% (sign-off run of ``qdec_top_fast``,
+``build/signoff/qdec_top_fast``). Both worst points are SRAM pins:
+
+- VSS, 9.36 mV, at bank 7 (``g_bank[7]``, 191.8 um, 270.6 um), the northern
+  bank of the column on the east edge. The nearest VSS bumps are about
+  40 um away, because the checkerboard has no VSS bump east of
+  x = 176.5 um and none in that column above y = 233 um.
+- VDD, 8.98 mV, at the previous-round SRAM (17.2 um, 155.1 um) on the west
+  edge.
+
+The sign-off configuration sets no SRAM power, so each macro is charged
+its view's per-edge energy at 800 ps with its leakage, 3.49 mW. That is
+about twice the bank estimate and nearly four times the 64x28 estimate. We split each worst drop
+by running that run's own drop scripts again with the power of some
+instances only, since static drop is linear in current.
+
+=====================  ==================  ===========================
+Part                   VSS, bank 7         VDD, previous-round SRAM
+=====================  ==================  ===========================
+the SRAM itself        4.99 mV             7.71 mV
+the other SRAMs        2.90 mV             0.04 mV
+the eight tiles        0.65 mV             0.57 mV
+the top's own cells    0.82 mV             0.66 mV
+total                  9.36 mV (1.34%)     8.98 mV (1.28%)
+=====================  ==================  ===========================
+
+So 84% of the VSS figure and 86% of the VDD figure rest on the SRAMs' view
+power. With the SRAMs at the estimates above (1.77 mW a bank, 0.94 mW for
+the 64x28 macro), the same scripts give 0.88% on VSS and 0.76% on VDD, and
+the tiles and the top's cells alone give at most 0.61% and 0.58%. The
+1.34% is therefore read as a bound set by the SRAM views, not by the grid
+under the logic. These reruns are not part of sign-off, and every figure at
+the SRAMs remains an estimate.

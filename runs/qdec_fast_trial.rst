@@ -150,7 +150,8 @@ Misses and their causes
   flow's extraction (801.6 ps at +39.1 ps, 798.0 ps at +44.1 ps, 771.2 ps
   at +60.3 ps). So the view needs about 50 ps of slack inside the tile,
   and the broadcast class is what sets it. The fix is SLVT on that class
-  (runs/qdec_fast_slvt.rst).
+  (runs/qdec_fast_slvt.rst). Why the view stands above the tile's own
+  figure is traced in the next section.
 - The tile's flow timed ``scan_en`` and ``test_mode`` at the core clock
   with the port's 480 ps input budget, counted from the mean clock arrival.
   Their paths end at the test enables of the clock gates at the root of the
@@ -165,6 +166,94 @@ Misses and their causes
 - The top's syndrome port and register classes read -17.1 ps and -30.4 ps
   at global route and ended at +5.7 ps and +12.0 ps. The SLVT step takes
   them to the same bar as the tile's paths.
+
+The view's minimum period
+-------------------------
+
+The slow view states its minimum period as a ``minimum_period`` check on
+``clk``, 771.2 ps in the final build. Sign-off of the fast top compares the
+800 ps clock with it at each tile's clock pin::
+
+  min_period/func/SS 0.028781 ns (at least 0), g_tile[0].u_tile/clk
+
+The tile's own sign-off (``build/signoff/qdec_tile_fast``) has +66.1 ps of
+setup slack, from ``candidate_index[4]`` to ``live_count[4]``, so its
+registers need 733.9 ps. We traced the 37.3 ps between the two on the final
+build's routed tile, in a router session that loads it as the view step
+does and in OpenROAD sessions that load it as sign-off does.
+
+- The view writer does not use the transition that its session sets on
+  ``clk``. With 0, 160 and 310.6 ps set there, it wrote 771.2 ps each time.
+  The figure equals ``report_clock_min_period`` with a 310.6 ps transition
+  at ``clk``, which is the largest in the view's tables and the pin's
+  ``max_transition``. The typical and fast views follow the same rule
+  (549.8 ps at 310.1 ps, 419.2 ps at 309.2 ps). OpenSTA's own
+  ``write_timing_model`` writes no minimum period.
+- At that transition another path binds. The root buffer of the tree
+  (``clkbuf_0_clk``) slows from 40.9 to 98.9 ps. The array clock gate
+  ``u_array_gate.g_x5.u_icg`` takes the clock from the port net beside that
+  buffer, and slows only from 29.4 to 43.3 ps. The broadcast path from
+  ``nearest_event[3][7]`` through the ungated tree to
+  ``g_slot[28].u_slot.partial_sum[1]`` behind the gate loses 47.5 ps of
+  skew, and its slack falls from 86.5 to 39.0 ps. False paths to halves of
+  the endpoints found the same endpoint as the one that sets the view's
+  figure. The path from ``candidate_index[4]`` keeps its 66.1 ps, because
+  its launch and capture share the root buffer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - session, slow corner
+     - minimum period
+     - step
+   * - tile sign-off, the constraints' driver on ``clk``
+     - 733.9 ps
+     -
+   * - the same, 20.5 ps at ``clk`` and no driver
+     - 733.9 ps
+     - 0.0 ps
+   * - the same, 310.6 ps at ``clk``
+     - 761.0 ps
+     - +27.2 ps
+   * - the flow's parasitics and constraints in place of sign-off's
+     - 765.4 ps
+     - +4.3 ps
+   * - the router's timer and database, in the view step's own session
+     - 771.2 ps
+     - +5.9 ps
+
+Nothing else adds to it. The flow's constraints alone change nothing in
+the sign-off session, so the fourth step is the parasitics. The setup
+uncertainty is counted once, as at sign-off (with none, the view reads
+741.2 ps). Turning off clock reconvergence pessimism removal leaves the
+view unchanged, since the binding path shares no clock cell. False paths on
+every port leave it unchanged too, and so does sign-off's library copy
+without the clock gates' arc condition. The worst enable check of a clock
+gate needs 660.4 ps in the view's session with no transition at ``clk``.
+The 5% derates apply in every session (without them the view would read
+734.6 ps).
+
+The fast top drives each tile's ``clk`` with at most 20.5 ps at the slow
+corner (``g_tile[1]``, sign-off run of ``qdec_top_fast``). At that
+transition the tile needs 733.9 ps, so its registers have 66.1 ps at
+800 ps. The top's 28.8 ps is therefore a lower bound. It includes a clock
+transition 15 times the real one, the flow's parasitics and the router's
+timer. It does not rest on untraced pessimism.
+
+The sessions read the tile's ``6_final.odb``, ``6_final.spef`` and
+``6_final.sdc`` without its driving cells, with the slow libraries, as the
+view step does, and sign-off's ``layout/final.odb``, ``parasitics/SS.spef``
+and ``constraints/qdec_tile_fast_func.sdc``, as sign-off does. They used
+``write_timing_model -scene slow``, ``report_clock_min_period``,
+``set_input_transition`` on ``clk``, ``set sta_crpr_enabled 0``,
+``set_clock_uncertainty -setup 0`` and ``set_false_path -to``. Left
+unchecked:
+
+- The 5.9 ps between the router's session and OpenROAD's at a 310 ps
+  input transition was not traced to cells. At no transition the two
+  differ by 1.1 ps.
+- The trial's pairs (801.6 ps at +39.1 ps, 798.0 ps at +44.1 ps) were not
+  measured again.
 
 Before and after
 ----------------
