@@ -14,6 +14,14 @@ export NORTH_CORRIDOR = 1
 export BANK_STACK = 3
 export BANK_ACCESS_UM = 4
 
+# The row channel holds the repeaters of the wiring along it. The column
+# channels hold only the spine's buffers, its straps and the wires that
+# cross between the corridors.
+export COLUMN_CHANNELS = spine
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/qdec_top_wide/after_global_place.tcl
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/qdec_top_wide/before_cts.tcl
+export PRE_FILLCELL_TCL = $(PROJECT_DIR)/flow/qdec_top_wide/before_fill.tcl
+
 # The top's own registers take the strip of the logic that they serve, and a
 # register's output inverter stays with it. Left to the vote, the resets of
 # the collector and readout, the empty flag and the tile event inverters

@@ -48,7 +48,7 @@ WIDE_TOP_FLOORPLAN_INPUTS = $(WIDE_TOP_NETLIST) $(WIDE_TOP_SDCS) $(WIDE_TOP_CONF
   flow/common/scan_swap.tcl
 WIDE_TOP_GLOBAL_PLACE_INPUTS = $(WIDE_TOP_RESULTS)/2_floorplan.odb $(WIDE_TOP_CONFIG) $(TOP_CONFIG) flow/common/scan_stitch.tcl \
   flow/qdec_top/before_global_place.tcl flow/qdec_top/test_nets.tcl flow/qdec_top/after_global_place.tcl \
-  flow/common/after_global_place.tcl
+  flow/common/after_global_place.tcl flow/qdec_top_wide/after_global_place.tcl flow/qdec_top_wide/channels.tcl
 WIDE_TOP_PLACE_INPUTS = $(WIDE_TOP_RESULTS)/3_3_place_gp.odb $(WIDE_TOP_CONFIG) $(TOP_CONFIG) \
   flow/common/after_detail_place.tcl flow/common/report_place.tcl
 
@@ -76,11 +76,13 @@ $(WIDE_TOP_RESULTS)/3_place.odb: $(WIDE_TOP_DIR)/digest/place
 
 WIDE_TOP_CTS_INPUTS = $(WIDE_TOP_RESULTS)/3_place.odb $(WIDE_TOP_CONFIG) $(TOP_CONFIG) $(WIDE_TOP_SDCS) \
   flow/qdec_top/before_cts.tcl flow/qdec_top/clock_spine.tcl flow/qdec_top/after_cts.tcl flow/common/before_cts.tcl \
-  flow/common/after_cts.tcl flow/common/report_stage.tcl flow/common/report_clock.tcl
+  flow/common/after_cts.tcl flow/common/report_stage.tcl flow/common/report_clock.tcl \
+  flow/qdec_top_wide/before_cts.tcl flow/qdec_top_wide/channels.tcl
 WIDE_TOP_GLOBAL_ROUTE_INPUTS = $(WIDE_TOP_RESULTS)/4_cts.odb $(WIDE_TOP_CONFIG) $(TOP_CONFIG) flow/qdec_top/after_global_route.tcl \
   flow/qdec_top/spine_rule.tcl flow/qdec_top/spine_nets.tcl tools/spine_route.tcl \
   flow/common/after_global_route.tcl flow/common/report_stage.tcl flow/common/report_clock.tcl
-WIDE_TOP_ROUTE_INPUTS = $(WIDE_TOP_RESULTS)/5_1_grt.odb $(WIDE_TOP_CONFIG) $(TOP_CONFIG)
+WIDE_TOP_ROUTE_INPUTS = $(WIDE_TOP_RESULTS)/5_1_grt.odb $(WIDE_TOP_CONFIG) $(TOP_CONFIG) \
+  flow/qdec_top_wide/before_fill.tcl flow/qdec_top_wide/channels.tcl
 WIDE_TOP_FINAL_INPUTS = $(WIDE_TOP_RESULTS)/5_route.odb $(WIDE_TOP_CONFIG) $(TOP_CONFIG) $(TOP_TILE_VIEWS)/qdec_tile.gds \
   flow/qdec_top/before_final_report.tcl flow/common/after_final.tcl flow/common/report_stage.tcl \
   flow/common/report_clock.tcl flow/common/pin_order.tcl
