@@ -189,7 +189,7 @@ docs-check:
 	done
 	@echo "documents: $(words $(DOCUMENTS)) read without warnings"
 
-function-check: splits-sources fast-sources
+function-check: splits-sources fast-sources wide-sources
 	signoff lock
 	signoff run signoff/qdec_top.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/qdec_top_function
 	signoff run signoff/qdec_tile.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/qdec_tile_function
@@ -197,14 +197,16 @@ function-check: splits-sources fast-sources
 	signoff run signoff/qdec_top-spine.toml --only lock --out $(CI_DIR)/qdec_top_spine_lock
 	signoff run signoff/qdec_top_fast.toml --only lock,design,bench --out $(CI_DIR)/qdec_top_fast_function
 	signoff run signoff/qdec_tile_fast.toml --only lock --out $(CI_DIR)/qdec_tile_fast_lock
+	signoff run signoff/qdec_top_wide.toml --only lock --out $(CI_DIR)/qdec_top_wide_lock
 
 # CI
 
 # The tile is the main partition, so CI takes it through global placement
 # and proves that netlist equal to the RTL, in both grades. The top goes
 # through placement, which takes half a minute, so that its constraints are
-# judged on a layout.
-ci: model-check docs-check scripts-check function-check tile-ci tile-fast-ci top-ci
+# judged on a layout. The wide derivative goes through placement as well,
+# with its floorplan checks, early sign-off and placed equivalence.
+ci: model-check docs-check scripts-check function-check tile-ci tile-fast-ci top-ci top-wide-ci
 
 # The flat timing summary must name the worst path of each session's sorted
 # reports: a case with the right names passes, and one that names another
@@ -235,6 +237,11 @@ pictures: $(TILE_RESULTS)/6_final.def
 	  $(call picture,$(TOP_RESULTS)/3_5_place_dp.def,doc/images/qdec_top.png,$(TOP_TILE_VIEWS)/qdec_tile.lef); \
 	fi
 
+# The routed wide top, for the README's table of the derivative.
+.PHONY: wide-picture
+wide-picture: $(WIDE_TOP_ECO_RESULTS)/6_final.gds
+	$(call picture,$(WIDE_TOP_ECO_RESULTS)/6_final.def,doc/images/qdec_top_wide.png,$(TOP_TILE_VIEWS)/qdec_tile.lef)
+
 # The routed fast top, for the README's table of the fast grade.
 .PHONY: fast-picture
 fast-picture: $(FAST_TOP_ECO_RESULTS)/6_final.gds
@@ -247,14 +254,14 @@ include scripts/views.mk
 
 # Both levels of release 1.0 from a clean checkout, the tile first because
 # the top's level check needs its passing run, then the ECO tops of release
-# 1.1 and 1.2, both levels of the fast grade with the equivalence proofs of
-# their final netlists, the project's own checks on the four tops, and the
-# hand-off views of the 1.2 top and of the fast grade, which take the flat
-# timing reports from the checks. Every step
+# 1.1 and 1.2, both levels of the fast grade and the wide derivative with
+# the equivalence proofs of their final netlists, the project's own checks
+# on the five tops, and the hand-off views of the 1.2 top, of the fast grade
+# and of the wide top, which take the flat timing reports from the checks. Every step
 # runs, and the target fails if any of them did. A top runs its tile's
 # sign-off only when no run is newer than the tile's views, so that the
 # whole sequence signs each tile off once.
-.PHONY: signoff top-signoff splits-signoff spine-signoff top-fast-signoff release
+.PHONY: signoff top-signoff splits-signoff spine-signoff top-fast-signoff top-wide-signoff release
 TILE_SIGNOFF_REPORT = build/signoff/qdec_tile/report.json
 FAST_TILE_SIGNOFF_REPORT = build/signoff/qdec_tile_fast/report.json
 .PRECIOUS: $(TILE_SIGNOFF_REPORT) $(FAST_TILE_SIGNOFF_REPORT)
@@ -277,11 +284,14 @@ spine-signoff: spine-eco $(TILE_SIGNOFF_REPORT)
 top-fast-signoff: top-fast-eco $(FAST_TILE_SIGNOFF_REPORT)
 	signoff run signoff/qdec_top_fast.toml $(SIGNOFF_FLAGS)
 
+top-wide-signoff: top-wide-eco $(TILE_SIGNOFF_REPORT)
+	signoff run signoff/qdec_top_wide.toml $(SIGNOFF_FLAGS)
+
 signoff:
 	@failed=; \
 	for target in tile-signoff top-signoff splits-signoff spine-signoff tile-fast-signoff top-fast-signoff \
-	  tile-fast-equiv-final top-fast-equiv-final \
-	  checks checks-splits checks-spine checks-fast views views-fast; do \
+	  top-wide-signoff tile-fast-equiv-final top-fast-equiv-final top-wide-equiv-final \
+	  checks checks-splits checks-spine checks-fast checks-wide views views-fast views-wide; do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff failed:$$failed"; exit 1; fi

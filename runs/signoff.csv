@@ -229,3 +229,43 @@ qdec_top_fast,setup_slack_ns,0.038062
 qdec_top_fast,synth_cells,15010
 qdec_top_fast,timed_endpoints,21485
 qdec_top_fast,wire_length_um,265701
+qdec_top_wide,bench_bist_cycles,2652
+qdec_top_wide,bench_bist_ready_cycles,2633
+qdec_top_wide,bench_cases,7
+qdec_top_wide,bench_cut_writes_taken,4
+qdec_top_wide,bench_cycles,10365
+qdec_top_wide,bench_errors,0
+qdec_top_wide,bench_first_windows,7
+qdec_top_wide,bench_ingest_rows_per_kcycle,492.7
+qdec_top_wide,bench_peak_end_ns,7253.2
+qdec_top_wide,bench_peak_start_ns,773.2
+qdec_top_wide,bench_repeat_transfers,2578
+qdec_top_wide,bench_round_cycles_max,132
+qdec_top_wide,bench_round_overhead_cycles,4
+qdec_top_wide,bench_slots,64
+qdec_top_wide,bench_split_sweep_cleared,10
+qdec_top_wide,bench_split_sweep_counted,5
+qdec_top_wide,bench_sweep_errors,40
+qdec_top_wide,bench_sweep_okay,148
+qdec_top_wide,bench_sweep_points,188
+qdec_top_wide,bench_window_dropped,65
+qdec_top_wide,bench_window_rows,1393
+qdec_top_wide,bench_window_splits,27
+qdec_top_wide,bench_window_windows,276
+qdec_top_wide,bench_workload_cycles,8004
+qdec_top_wide,bench_workload_pairs_per_kcycle,264.7
+qdec_top_wide,bench_workload_rows_per_kcycle,55.9
+qdec_top_wide,bench_workload_splits,40
+qdec_top_wide,cell_area_um2,3331.08
+qdec_top_wide,core_area_um2,60946
+qdec_top_wide,die_area_um2,62049.6
+qdec_top_wide,excepted_endpoints,180
+qdec_top_wide,exceptions,14
+qdec_top_wide,hold_slack_ns,0.006738
+qdec_top_wide,max_delays_ns,0.943
+qdec_top_wide,period_ns,0.943
+qdec_top_wide,power_mw,55.1302
+qdec_top_wide,setup_slack_ns,0.043589
+qdec_top_wide,synth_cells,14708
+qdec_top_wide,timed_endpoints,21485
+qdec_top_wide,wire_length_um,280482

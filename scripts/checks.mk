@@ -228,3 +228,30 @@ checks-fast:
 	  $(MAKE) --no-print-directory $$target $(FAST_CHECK_SETTINGS) || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "checks of the fast grade failed:$$failed"; exit 1; fi
+
+# RELEASE 3.0
+
+# The wide derivative takes the top's checks on its own netlist, chain
+# record, layout and sign-off run, around the released tile, whose checks
+# are not repeated. The spine check runs first and names the nets that the
+# flat timing records, and the floorplan check reads the final layout.
+WIDE_CHECKS = build/checks/wide
+WIDE_CHECK_SETTINGS = CHECKS=$(WIDE_CHECKS) TOP_SIGNOFF=build/signoff/qdec_top_wide \
+  TOP_FINAL_DEF=$(WIDE_TOP_ECO_RESULTS)/6_final.def TOP_CHAINS=$(WIDE_TOP_RESULTS)/scan_chains.txt \
+  TOP_KEY=qdec_top_wide SPINE_CHECK_DB=$(WIDE_TOP_ECO_RESULTS)/6_final.odb FLAT_NETS=$(WIDE_CHECKS)/spine/nets.txt \
+  SPINE_LAYERS='$(WIDE_SPINE_LAYERS)' SPINE_RULE=$(WIDE_SPINE_RULE)
+WIDE_SPINE_LAYERS = $(shell sed -n 's/^export SPINE_LAYERS = //p' $(WIDE_TOP_CONFIG))
+WIDE_SPINE_RULE = $(shell sed -n 's/^export SPINE_RULE = //p' $(WIDE_TOP_CONFIG))
+WIDE_CHECK_TARGETS = check-spine check-scan-top check-reset-top check-flat-timing check-slvt-top check-ir check-floorplan-wide
+
+.PHONY: checks-wide check-floorplan-wide
+
+check-floorplan-wide:
+	scripts/qdec_top_check_floorplan $(WIDE_TOP_ECO_RESULTS)/6_final.def $(WIDE_TOP_CHECK_INPUTS)
+
+checks-wide:
+	@failed=; \
+	for target in $(WIDE_CHECK_TARGETS); do \
+	  $(MAKE) --no-print-directory $$target $(WIDE_CHECK_SETTINGS) || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "checks of the wide top failed:$$failed"; exit 1; fi

@@ -174,6 +174,15 @@ sources.VDD = [
   ["M9", 323.500, 129.000],
   ["M9", 323.500, 131.000],
   ["M9", 323.500, 133.000],
+  ["M9", 373.500, 67.000],
+  ["M9", 373.500, 69.000],
+  ["M9", 373.500, 71.000],
+  ["M9", 373.500, 73.000],
+  ["M9", 373.500, 75.000],
+  ["M9", 373.500, 77.000],
+  ["M9", 373.500, 79.000],
+  ["M9", 373.500, 81.000],
+  ["M9", 373.500, 83.000],
 ]
 sources.VSS = [
   ["M9", 26.500, 67.000],
@@ -266,6 +275,24 @@ sources.VSS = [
   ["M9", 326.500, 79.000],
   ["M9", 326.500, 81.000],
   ["M9", 326.500, 83.000],
+  ["M9", 376.500, 17.000],
+  ["M9", 376.500, 19.000],
+  ["M9", 376.500, 21.000],
+  ["M9", 376.500, 23.000],
+  ["M9", 376.500, 25.000],
+  ["M9", 376.500, 27.000],
+  ["M9", 376.500, 29.000],
+  ["M9", 376.500, 31.000],
+  ["M9", 376.500, 33.000],
+  ["M9", 376.500, 117.000],
+  ["M9", 376.500, 119.000],
+  ["M9", 376.500, 121.000],
+  ["M9", 376.500, 123.000],
+  ["M9", 376.500, 125.000],
+  ["M9", 376.500, 127.000],
+  ["M9", 376.500, 129.000],
+  ["M9", 376.500, 131.000],
+  ["M9", 376.500, 133.000],
 ]
 
 [[allow]]

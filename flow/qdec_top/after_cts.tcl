@@ -191,14 +191,16 @@ puts [format "clock tree: pclk delayed by %d %s, mean arrival %.1f against %.1f 
 # first stages take two, because the north strip, where the bridge sits,
 # arrives a few picoseconds after the APB tree at the fast corner. dont_touch
 # keeps them from timing repair, which would remove them as unneeded buffers.
-set crossing_inputs {
-  u_bridge.u_*_sync.first_stage* 2
-  u_bridge.apb_prdata* 1
-  u_bridge.apb_error* 1
-  u_bridge.req_write* 3
-  u_bridge.req_addr* 3
-  u_bridge.req_wdata* 3
-}
+# CROSSING_SYNC_BUFFERS changes the first stages' count for a floorplan
+# whose north strip lies farther down the core tree.
+set sync_buffers [expr {[info exists ::env(CROSSING_SYNC_BUFFERS)] ? $::env(CROSSING_SYNC_BUFFERS) : 2}]
+set crossing_inputs [list \
+  u_bridge.u_*_sync.first_stage* $sync_buffers \
+  u_bridge.apb_prdata* 1 \
+  u_bridge.apb_error* 1 \
+  u_bridge.req_write* 3 \
+  u_bridge.req_addr* 3 \
+  u_bridge.req_wdata* 3]
 foreach {pattern count} $crossing_inputs {
   foreach inst [get_cells $pattern] {
     for {set index 0} {$index < $count} {incr index} {

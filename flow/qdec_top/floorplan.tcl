@@ -166,6 +166,26 @@ set south $band_min
 set north [expr {($north + $row_height - 1) / $row_height * $row_height}]
 set core_height [expr {$south + $array_height + $north}]
 
+# BUMP REACH
+
+# Bumps stand on a 50 um pitch from the die's lower-left corner, and a bump
+# exists only where its 16 um pad lies wholly on the die. With EAST_BUMP_REACH
+# set, the east strip grows by less than half a pitch where that brings the
+# next bump column onto the die, so that the SRAMs at the east edge are fed
+# from above rather than across the strip.
+if {[info exists ::env(EAST_BUMP_REACH)] && $::env(EAST_BUMP_REACH)} {
+  set bump_pitch [expr {50 * $dbu}]
+  set bump_origin [expr {25 * $dbu}]
+  set bump_pad [expr {16 * $dbu}]
+  set die_width [expr {$core_width + 2 * $edge_x}]
+  set bump_column [expr {($die_width - $bump_origin - $bump_pad / 2 + $bump_pitch - 1) / $bump_pitch}]
+  set reach [expr {$bump_origin + $bump_column * $bump_pitch + $bump_pad / 2 - $die_width}]
+  if {$reach > 0 && $reach < $bump_pitch / 2} {
+    set core_width [expr {($core_width + $reach + $site_width - 1) / $site_width * $site_width}]
+    set east [expr {$core_width - $west - $array_width}]
+  }
+}
+
 # DIE AND CORE
 
 set die_width [expr {$core_width + 2 * $edge_x}]

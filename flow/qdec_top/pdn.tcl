@@ -115,8 +115,15 @@ add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch {0.34 0.08}
 # so its grid carries M6 straps that every M7 strap lands on. The banks get
 # half that density, because the outer bank's signals cross the inner bank
 # on M6 and the full density overflowed at its pin edge.
+# With SRAM_GRID_HALO_UM set, the core grid keeps that margin from every
+# SRAM. In the wide top an M7 strap just off a bank's edge took vias from
+# both grids, and their cuts broke the V6 spacing rule.
+set sram_halo {}
+if {[info exists ::env(SRAM_GRID_HALO_UM)]} {
+  set sram_halo [list -halo $::env(SRAM_GRID_HALO_UM)]
+}
 foreach {grid cells m6_pitch} {previous_round fakeram7_64x28 1.536 banks fakeram7_256x32 3.072} {
-  define_pdn_grid -name $grid -macro -cells $cells -voltage_domains CORE
+  define_pdn_grid -name $grid -macro -cells $cells -voltage_domains CORE {*}$sram_halo
   add_pdn_stripe -grid $grid -layer M5 -width 0.216 -spacing 0.384 -pitch 1.2 -offset 1.3
   add_pdn_stripe -grid $grid -layer M6 -width 0.288 -spacing 0.48 -pitch $m6_pitch -offset 0.3
   add_pdn_connect -grid $grid -layers {M4 M5}

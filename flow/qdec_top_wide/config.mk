@@ -14,6 +14,18 @@ export NORTH_CORRIDOR = 1
 export BANK_STACK = 3
 export BANK_ACCESS_UM = 4
 
+# The die reaches east to the next bump column, which feeds the banks. The
+# core grid keeps a micron clear of the SRAMs.
+export EAST_BUMP_REACH = 1
+export SRAM_GRID_HALO_UM = 1
+
+# CLOCK TREE
+
+# The bridge's synchronizers lie in the north strip, late on the core tree.
+# With the released two buffers on their first stages, the shift mode's
+# crossing from pclk missed hold by 7.3 ps at the fast corner.
+export CROSSING_SYNC_BUFFERS = 4
+
 # The row channel holds the repeaters of the wiring along it. The column
 # channels hold only the spine's buffers, its straps and the wires that
 # cross between the corridors.
