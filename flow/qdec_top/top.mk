@@ -126,6 +126,6 @@ top-early: $(TOP_RESULTS)/3_place.odb
 	signoff run signoff/qdec_top.toml --early $(TOP_RESULTS)/3_5_place_dp.def
 
 top-equiv: $(TOP_RESULTS)/3_3_place_gp.odb
-	$(call equivalence,qdec_top,$(TOP_DIR)/equiv,$<,$(TOP_DIR)/synth/stages,$(TOP_RTL))
+	$(call equivalence,qdec_top,$(TOP_DIR)/equiv,$<,$(TOP_DIR)/synth/stages,$(TOP_RTL),$(abspath $(TOP_MACRO_LIBS)),clk pclk)
 
 top-ci: top-place top-check top-check-faults top-early

@@ -148,7 +148,7 @@ top-fast-early: $(FAST_TOP_RESULTS)/3_place.odb
 	signoff run signoff/qdec_top_fast.toml --early $(FAST_TOP_RESULTS)/3_5_place_dp.def
 
 top-fast-equiv: $(FAST_TOP_RESULTS)/3_3_place_gp.odb
-	$(call equivalence,qdec_top,$(FAST_TOP_DIR)/equiv,$<,$(FAST_TOP_DIR)/synth/stages,$(FAST_TOP_RTL))
+	$(call equivalence,qdec_top,$(FAST_TOP_DIR)/equiv,$<,$(FAST_TOP_DIR)/synth/stages,$(FAST_TOP_RTL),$(abspath $(FAST_TOP_MACRO_LIBS)),clk pclk)
 
 # The final netlist of the closure stage against the fast RTL, with the SRAMs
 # and tiles compared at their pins.

@@ -159,7 +159,7 @@ top-wide-early: $(WIDE_TOP_RESULTS)/3_place.odb
 	signoff run signoff/qdec_top_wide.toml --early $(WIDE_TOP_RESULTS)/3_5_place_dp.def
 
 top-wide-equiv: $(WIDE_TOP_RESULTS)/3_3_place_gp.odb
-	$(call equivalence,qdec_top,$(WIDE_TOP_DIR)/equiv,$<,$(WIDE_TOP_DIR)/synth/stages,$(WIDE_TOP_RTL))
+	$(call equivalence,qdec_top,$(WIDE_TOP_DIR)/equiv,$<,$(WIDE_TOP_DIR)/synth/stages,$(WIDE_TOP_RTL),$(abspath $(TOP_MACRO_LIBS)),clk pclk)
 
 top-wide-equiv-final: $(WIDE_TOP_ECO_RESULTS)/6_final.gds
 	@$(call equivalence,qdec_top,$(WIDE_TOP_DIR)/equiv_final,$(WIDE_TOP_ECO_RESULTS)/6_final.odb,$(WIDE_TOP_DIR)/synth/stages,$(WIDE_TOP_RTL),$(abspath $(TOP_MACRO_LIBS)),clk pclk)
