@@ -184,3 +184,53 @@ wrong, ``moderate`` where a target or a later step would be missed.
        spine script's buffers and taps are unchanged.
      - ``make check-spine`` on the 1.2 top, sign-off of ``qdec_top-spine``,
        ``runs/qdec_top_spine.rst``
+   * - W1
+     - The wide derivative's plan gave 74.1 um column and 77.2 um row
+       pitches, 1372.2 sites and 285.9 rows. Snapped tile by tile, column 3
+       lands with a 12.04 um channel, and the columns see different M7
+       landings.
+     - moderate
+     - The derivative takes the released top's pitches as its floorplan
+       script computes them (73.728 um and 77.22 um, channels 11.628 um
+       and 11.88 um), the same for every column and row.
+     - the wide top's floorplan check (channels at most 12 um, the same M7
+       landings on every tile), in CI
+   * - W2
+     - Doubling the released strips' whole width gives a 404.8 um die, not
+       380 to 400 um. Only the strips' logic doubles at half the height.
+     - moderate
+     - The estimate is about 370 to 405 um by 156 to 160 um in the
+       420 x 170 um slot, with the north strip sized from its content. The
+       built die is 383.0 x 162.0 um.
+     - the ``die_width_um`` and ``die_height_um`` goals of the wide top's
+       sign-off
+   * - W3
+     - The south row's tile pins are reached only along the row channel,
+       up to 253 um from the distributor and the collector, about 96 nets
+       at the cut between columns 2 and 3. The released rule allowed only
+       the spine's buffers in channels, so these would run unbuffered.
+     - moderate
+     - The row channel may hold the repeaters of the signals that run
+       along it and no other logic of the top. The column channels are
+       blocked after global placement and hold only the spine's buffers.
+     - placed timing of the tile-pin class (runs/qdec_top_wide_trial.rst)
+       and the wide top's floorplan check and its faults run
+   * - W4
+     - The plan held the top's IR share to 1.4% at 1.25 times power, while
+       the split is 1.4% and 1.0% at workload power. A top at 1.7% and a
+       tile at 1.25%, both at 1.25 times power, meet the requirement and
+       failed the plan.
+     - moderate
+     - The top's share is 1.4% at workload power (sign-off's ir check), and
+       the per-placement sum is held to 3% at 1.25 times power.
+     - the sign-off ir check of ``qdec_top_wide`` and
+       runs/qdec_top_wide_ir_placements.rst
+   * - W5
+     - With three banks to a column, eight banks take three columns. In R0
+       with pins on the west edge only the first column faces the
+       collector, and the others face the back of their western neighbour.
+     - moderate
+     - Every bank column after the first keeps a pin-access gap of 4 um of
+       rows between the halos on its pin side, all banks in R0.
+     - the wide top's floorplan check (column, orientation and gap of every
+       bank) and placed timing of the SRAM class

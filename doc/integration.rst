@@ -444,6 +444,58 @@ VDD and 12 VSS on the 50 um grid from the block's lower-left corner. The
 SRAM estimates of the specification scale with the clock to 15.1 mW, so
 the fast block's total is likely to be high by about 16 mW.
 
+The wide derivative
+-------------------
+
+``qdec_top_wide`` is release 1.2's block for a slot at most 170 um tall and
+420 um wide, built around the released ``qdec_tile`` at 943 ps. Function,
+ports, registers, pin edges and layers, clocks, resets, modes, port budgets
+and scan are those above, and it is placed in place of ``qdec_top``. Its
+views come from ``make views-wide`` into ``build/views_wide``. What differs
+for the team that places it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``qdec_top``, release 1.2
+     - ``qdec_top_wide``
+   * - outline
+     - 196.398 x 313.47 um
+     - 383.022 x 162.0 um
+   * - west pins (M4)
+     - y 143.9 to 169.6, ``clk`` at 156.5
+     - y 68.1 to 93.9, ``clk`` at 80.8
+   * - east pins (M6)
+     - y 139.9 to 173.9
+     - y 64.2 to 98.0
+   * - north pins (M5)
+     - x 82.5 to 114.0
+     - x 175.8 to 207.5
+   * - south pins (M5)
+     - x 3.2 to 193.0
+     - x 4.3 to 378.9
+   * - bumps
+     - 12 VDD and 12 VSS, 4 columns by 6 rows
+     - 12 VDD and 12 VSS, 8 columns by 3 rows
+   * - root to any flop, skew (SS)
+     - 369.5 ps, 44.6 ps
+     - 412.1 ps, 51.6 ps
+   * - tile clock pins (SS)
+     - within 240 ps
+     - 227.6 to 234.5 ps
+   * - peak-workload power
+     - 55.0 mW
+     - 55.1 mW (SRAMs and tiles 46.7 mW, top 8.5 mW)
+   * - drop at workload power, top's share
+     - 1.11% and 1.13%
+     - 1.15% and 1.17%
+
+The bumps stand on the same 50 um checkerboard from the block's lower-left
+corner, VDD where column and row add up to an even number. The pin order
+file of the wide views gives each pin's exact place. The scan ports stay on
+the south edge, each tile's chains below its column.
+
 Open items
 ----------
 

@@ -605,3 +605,117 @@ the tiles and the top's cells alone give at most 0.61% and 0.58%. The
 1.34% is therefore read as a bound set by the SRAM views, not by the grid
 under the logic. These reruns are not part of sign-off, and every figure at
 the SRAMs remains an estimate.
+
+Wide derivative (release 3.0)
+-----------------------------
+
+Release 3.0 adds ``qdec_top_wide``, release 1.2's top for a slot at most
+170 um tall and 420 um wide. Function, RTL (the frozen sources with the
+1.1 patches), ports, pin edges, clocks, modes, constraints and budgets are
+release 1.2's, and the tile is the released 1.06 GHz hard macro with its
+views unchanged. No RTL change was needed. The derivative is built from RTL
+to GDS in its own flow (``flow/qdec_top_wide``) and build folder, with the
+released top's scripts, which take the array's shape and the arrangements
+below as settings. The released tops' floorplan and tree databases come
+out byte-identical from the same scripts.
+
+Outline
+~~~~~~~
+
+The eight tiles stand in two rows of four, all in R0, tile k in column
+k mod 4 and row k div 4, at the released pitches. Each strip is sized as
+in the released top, from its units' area with a third for scan, the tree
+and repair, filled to half.
+
+========================  ==============================================
+Item                      Derivation
+========================  ==============================================
+array                     62.1 + 3 x 73.728 = 283.284 um wide,
+                          65.34 + 77.22 = 142.56 um high
+west strip                16.9 um of logic (996.4 um2), the 14.63 um
+                          previous-round SRAM and its halos: 35.856 um
+east strip                13.8 um of logic (813.9 um2), three bank columns
+                          of 8.36 um with two 8.046 um pin-access gaps and
+                          the halos: 59.008 um, then 62.154 um to reach the
+                          next bump column (below)
+south strip               20 rows, 5.4 um
+north strip               a corridor as tall as the row channel, 11.88 um
+                          (its logic alone needs 5.5 um)
+core                      381.294 x 159.84 um
+die                       383.022 x 162.0 um, with 0.864 um and 1.08 um
+                          margins
+========================  ==============================================
+
+The die is 37 um narrower and 8 um shorter than the slot allows.
+
+Strips and corridors
+~~~~~~~~~~~~~~~~~~~~
+
+- West strip. Syndrome port registers, the previous-round SRAM at
+  mid-height facing the syndrome pins, the extractor and the distributor.
+- East strip. Collector, readout and the eight banks, three to a column
+  from the south (banks 0 to 2, 3 to 5, 6 and 7), each column centred on
+  the array and all in R0 with pins facing west. The first column faces
+  the strip's logic, and each later column keeps a gap of 4 um of rows
+  between the halos on its pin side. In the routed top the two gaps hold
+  44 of the collector's write-data registers, 20 of the bank wrappers'
+  registers and 175 of the readout's word queue, with their gates.
+- North strip. APB bridge, register file and BIST controller under the APB
+  pins, and the north row's tile pins.
+- The row channel and the north strip are the corridors of the tile
+  wiring. The distributor reaches column 3 and the collector hears column
+  0 across about 250 um, so repair buffers those wires in the corridors.
+  The routed top has 957 repeaters in the row channel and no other logic.
+- The column channels hold only the spine's buffers, taps, straps and the
+  wires that cross between the corridors. After global placement they are
+  blocked in the gaps between their fixed cells until the filler goes in,
+  so that repair cannot place buffers there.
+- The top's own registers (resets, ``row_taken``, ``decoder_empty`` and
+  others) take the strip of the logic that they serve, and each
+  register's output inverter stays with it. Left to the placer's strip
+  vote, some landed 290 um from their logic and the paths through them
+  crossed the die twice (runs/qdec_top_wide_trial.rst).
+
+Clock
+~~~~~
+
+``clk`` enters on the west edge at mid-height. The root buffer stands at
+the array's centre, in the row channel. The array is cut into a west and
+an east half of four tiles. The spine buffer above the root drives the two
+half buffers in the first and third column channels, midway between the
+row channel and the north strip, and each half buffer drives four branch
+buffers, one above each of its tiles' clock pins, in the row channel for
+the south row and in the north strip for the north row. Every branch is
+therefore the same 73.7 um across and 38.6 um up or down. The spine takes
+release 1.2's rule (minimum width, double spacing, M6 and M7) from its
+first global route, and the strip feeds and their delay buffers are as in
+the released top.
+
+The longer input run (178 um from the pin to the root) brings the tile
+clock pins to 227.6 to 234.5 ps at SS against the 240 ps budget, and the
+deepest tile flops to 412.1 ps against 590 ps. Skew across the hierarchy is
+51.6 ps at SS.
+
+Grid, bumps and IR drop
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid is the released top's: M7 pairs at an eighth of the column pitch,
+so every tile sees the same seven landings, M8 and M9 from the bumps. The
+bumps stay a 50 um checkerboard from the die's lower-left corner, 12 VDD
+and 12 VSS over three rows and eight columns.
+
+A bump exists only where its 16 um pad lies wholly on the die. On a
+379.9 um die the eighth column (x = 375 um) fell off, and the banks at the
+east edge were fed across the strip from x = 325 um: the first sign-off
+read 6.37% on VSS at bank 3. The floorplan therefore lets the east strip
+grow by up to half a bump pitch to bring the next column onto the die,
+3.1 um here. The SRAM macro grids keep the core grid 1 um away, because an
+M7 strap just off a bank's edge took vias from both grids, whose cuts
+broke the V6 spacing rule.
+
+At workload power the top's share is 1.15% on VDD (at the previous-round
+SRAM) and 1.17% on VSS (at a clock leaf buffer beside bank 4), against
+1.4%. With the tile's own drop added at 1.25 times power, the worst tile
+placement reads 0.86% against 3% (tile 7, VDD, runs/qdec_top_wide_ir_placements.rst).
+As in the fast grade, the SRAMs' power is sign-off's estimate from their
+views.

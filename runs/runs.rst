@@ -315,3 +315,45 @@ of the core.
      - as in the runs above
      - 0
      - fast tile 1,976.5 um2 (51.8%), fast top 3,283.5 um2 of cells
+   * - wide top, qdec_top_wide_trial, released unit vote
+     - global route (routed later only with the fix)
+     - -375.7 ps placed, +46.8 ps after the tree, -110.7 ps at global route
+     - -448.1 ps at global route
+     - +31.2 ps SS, -3.4 ps FF after the tree
+     - 1 track on 1 gcell edge
+     - not routed
+     - 38,273.7 um2 with the macros (63.3%)
+   * - wide top, qdec_top_wide_trial, glue registers and output inverters
+     - routed, the flow's extraction
+     - +38.2 ps (+28.1 ps at global route)
+     - 0
+     - +9.3 ps
+     - 3 tracks on 3 gcell edges
+     - 0
+     - 38,901.2 um2 with the macros (64.4%)
+   * - wide top, qdec_top_wide_floorplan, first sign-off
+     - whole sign-off run, 379.890 um die
+     - +20.0 ps
+     - 0
+     - +0.8 ps
+     - as above
+     - 28 V6 spacing markers
+     - 3,300.4 um2 of cells (sign-off)
+   * - wide top, qdec_top_wide_signoff, blocked column channels, east bump
+       column, SRAM grid margin
+     - whole sign-off run, 383.022 um die
+     - +32.8 ps
+     - 0
+     - -7.3 ps (shift, FF)
+     - as above
+     - 0
+     - 3,334.9 um2 of cells (sign-off)
+   * - wide top, qdec_top_wide_signoff, four hold buffers at the
+       synchronizers, kept
+     - whole sign-off run, recorded
+     - +43.6 ps
+     - 0
+     - +6.7 ps (shift, FF)
+     - 3 tracks on 3 gcell edges
+     - 0
+     - 3,331.1 um2 of cells (sign-off), 38,930.0 um2 with the macros (63.9%)
