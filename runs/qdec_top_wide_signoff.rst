@@ -123,7 +123,8 @@ Open
 - The tile clock pins keep 5.5 ps of the 240 ps budget. The input run to
   the root at the array's centre sets most of it.
 - The global route's estimate read -81.2 ps on the 290 um east-west
-  register paths, which routed at +52.4 ps. The cause of that pessimism was
-  not traced (runs/qdec_top_wide_trial.rst).
+  register paths, which routed at +52.4 ps. Each repeater stage and the
+  east strip's clock read slower at global route; the router's layers for
+  those wires were not compared (runs/qdec_top_wide_trial.rst).
 - The SRAMs' power and timing are estimates from their views, as in every
   top.

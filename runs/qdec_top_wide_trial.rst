@@ -169,8 +169,36 @@ The same path read +52.4 ps once routed and extracted, and sign-off gave
 +43.6 ps on it. The global route's estimate of the 290 um east-west wires
 was that much worse than their routes. We routed on the placed timing after
 the tree (+39.1 ps), and the global route's overflow of 3 tracks on 3 gcell
-edges, which detailed routing cleared with no DRC marker. The cause of the
-estimate's pessimism on these wires was not traced.
+edges, which detailed routing cleared with no DRC marker.
+
+We read that path at both stages afterwards. It runs from the collector
+along the north strip through 15 repeaters (BUFx2 and BUFx3, about 20 um
+apart) to the distributor. The repeaters and gates are the same cells at
+both stages:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``region_free[1]`` to the FIFO pointer, SS
+     - global route
+     - routed, extracted
+   * - launch clock at the collector
+     - 493.2 ps
+     - 437.7 ps
+   * - data path, 15 repeaters and 6 gates
+     - 838.6 ps
+     - 717.4 ps
+   * - each repeater stage
+     - 32 to 51 ps
+     - 30 to 45 ps
+   * - slack
+     - -79.0 ps
+     - +52.4 ps
+
+The global route's parasitics, from the platform's per-layer estimates,
+make every wire stage of the chain and the east strip's clock tree slower
+than the extraction does. Which layers the detailed router took for these
+wires was not compared.
 
 Not checked here: the classes are read in the functional mode at the slow
 corner only. Hold and the shift mode are judged by sign-off and by the flat
