@@ -190,7 +190,7 @@ both stages:
      - 717.4 ps
    * - each repeater stage
      - 32 to 51 ps
-     - 30 to 45 ps
+     - 29 to 44 ps
    * - slack
      - -79.0 ps
      - +52.4 ps
