@@ -1,3 +1,57 @@
+Release 3.0
+===========
+
+Release 3.0 is commit bf34190. A fresh clone of it, in a new folder with an
+empty build folder, ran ``make release``. It rebuilt the 1.06 GHz grade as
+for release 1.2 and both levels of the 1.25 GHz grade, then the wide
+derivative ``qdec_top_wide`` from RTL to GDS around the released tile, and
+signed off all seven configurations with the release bars. It then proved
+the fast and wide final netlists equal to their RTL, ran the project's
+checks on the five tops and built the hand-off views of the 1.2 top, of
+the fast grade and of the wide top::
+
+  SIGNOFF PASS qdec_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+  SIGNOFF PASS qdec_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  SIGNOFF PASS qdec_top-splits: 31 passed; not applicable: antenna, rebuilt, faults
+  SIGNOFF PASS qdec_top-spine: 31 passed; not applicable: antenna, rebuilt, faults
+  SIGNOFF PASS qdec_tile_fast: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+  SIGNOFF PASS qdec_top_fast: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  SIGNOFF PASS qdec_top_wide: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  views: 41 files, 0 faults
+  views: 41 files, 0 faults
+  views: 41 files, 0 faults
+
+The seven reports carry ``"release": true`` and an empty list of checks
+not run. The record check passed at each level (37, 38, 42, 42, 41, 42 and
+42 items against ``runs/signoff.csv``), so the released configurations
+give the figures of release 2.0 from the generalized floorplan, channel,
+unit, spine, grid and tree scripts: setup +139.3 ps in the tile, +66.2 ps
+in the 1.2 top, +38.1 ps in the fast top. Their floorplan and tree
+databases had already come out byte-identical in the working build.
+``signoff/pending`` is empty.
+
+The wide top gave the figures of its records: setup +43.6 ps, hold
++6.7 ps (shift, FF), ``min_period`` 85.5 ps to spare, 55.13 mW, drop 1.15%
+and 1.17%, die 383.02 x 162.0 um. ``make checks-wide`` passed: 0 scan
+mismatches on 40 chains, no unknown control output after reset, flat setup
++41.2 ps and hold +6.7 ps, insertion 412.1 ps, skew 51.6 ps, tile clock
+pins 227.6 to 234.5 ps, no SLVT, 0.86% worst drop per tile placement, the
+spine rule on 14 of 14 nets and the floorplan check of the final layout.
+
+``make release`` ended with exit status 0 after 119.4 minutes on eight
+layout threads, against 92.7 for release 2.0. The wide top's flow, its
+sign-off run, its checks and its views took the difference. CI ran beside
+it for its first 18 minutes.
+
+CI (``.ci/run`` in another fresh clone of bf34190, empty HOME) passed in
+18.4 minutes, beside the release run. It now also runs the wide top's lock
+check and takes it through placement with its floorplan check and its five
+fault cases, its early sign-off and the equivalence proof of its placed
+netlist.
+
+Later commits add only records, documents and the tools' notes and
+excerpts.
+
 Release 2.0
 ===========
 
