@@ -10,6 +10,7 @@ set dbu [$block getDbUnitsPerMicron]
 set tiles {}
 set banks {}
 set small_rams {}
+set queue_rams {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isBlock]} {
@@ -21,13 +22,16 @@ foreach inst [$block getInsts] {
     qdec_tile { lappend tiles [list $index $inst] }
     fakeram7_256x32 { lappend banks [list $index $inst] }
     fakeram7_64x28 { lappend small_rams $inst }
+    fakeram7_64x21 { lappend queue_rams $inst }
     default { error "floorplan: no place for [$inst getName] ([$master getName])" }
   }
 }
 set tiles [lmap pair [lsort -integer -index 0 $tiles] {lindex $pair 1}]
 set banks [lmap pair [lsort -integer -index 0 $banks] {lindex $pair 1}]
-if {[llength $tiles] != 8 || [llength $banks] != 8 || [llength $small_rams] != 1} {
-  error "floorplan: expected 8 tiles, 8 banks and 1 small RAM"
+set banks_per_tile [expr {[info exists ::env(BANKS_PER_TILE)] ? $::env(BANKS_PER_TILE) : 1}]
+if {[llength $tiles] != 8 || [llength $banks] != 8 * $banks_per_tile || [llength $small_rams] != 1
+    || [llength $queue_rams] > 1} {
+  error "floorplan: expected 8 tiles, [expr {8 * $banks_per_tile}] banks, 1 small RAM and at most 1 queue RAM"
 }
 set small_ram [lindex $small_rams 0]
 
@@ -92,22 +96,27 @@ if {$column_channel <= 2 * $halo + $row_height || $row_channel <= 2 * $halo + $r
 set array_width [expr {($columns - 1) * $column_pitch + $tile_width}]
 set array_height [expr {($rows - 1) * $row_pitch + $tile_height}]
 
-# Both banks of a tile row stand beside it. Where the row pitch holds two
-# banks they form one column. Otherwise the pair stands side by side, and the
-# outer bank's pins reach the logic across a gap and over the inner bank.
+# The banks of a tile row stand beside it. Where the row pitch holds two
+# banks they form one column. Otherwise they stand side by side, and the
+# outer banks' pins reach the logic across a gap and over the inner banks.
 set bank_gap [expr {2 * $halo}]
-set one_column [expr {$row_pitch >= 2 * $bank_height + $bank_gap}]
-set bank_columns [expr {$one_column ? 1 : 2}]
+set row_banks [expr {[llength $banks] / $rows}]
+set one_column [expr {$row_banks == 2 && $row_pitch >= 2 * $bank_height + $bank_gap}]
+set bank_columns [expr {$one_column ? 1 : $row_banks}]
 
-# A short top stacks its banks instead, BANK_STACK to a column. Pins lie on
-# a bank's west edge, so every column but the first keeps a gap of
-# BANK_ACCESS_UM of rows on that side for the registers that drive and read
-# it. The first column faces the strip's logic.
+# Pins lie on a bank's west edge. With BANK_ACCESS_UM set, every column but
+# the first keeps a gap of that many microns of rows on that side for the
+# registers that drive and read it. The first column faces the strip's
+# logic.
+if {[info exists ::env(BANK_ACCESS_UM)]} {
+  set access_gap [expr {2 * $halo + round($::env(BANK_ACCESS_UM) * $dbu)}]
+  set access_gap [expr {($access_gap + $site_width - 1) / $site_width * $site_width}]
+}
+
+# A short top stacks its banks instead, BANK_STACK to a column.
 if {[info exists ::env(BANK_STACK)]} {
   set bank_stack $::env(BANK_STACK)
   set bank_columns [expr {([llength $banks] + $bank_stack - 1) / $bank_stack}]
-  set access_gap [expr {2 * $halo + round($::env(BANK_ACCESS_UM) * $dbu)}]
-  set access_gap [expr {($access_gap + $site_width - 1) / $site_width * $site_width}]
 }
 
 # STRIPS
@@ -119,7 +128,7 @@ if {[info exists ::env(BANK_STACK)]} {
 source [file join [file dirname [info script]] units.tcl]
 set ::unit_strips {
   u_extractor west u_distributor west u_previous_round west u_core_reset_sync west
-  u_collector east u_readout east g_bank east
+  u_collector east u_readout east g_bank east u_queue_memory east
   u_bridge north u_regs north u_bist north u_apb_reset_sync north u_bridge_reset_sync north
 }
 if {[info exists ::env(GLUE_STRIPS)]} {
@@ -148,7 +157,7 @@ set west_logic [expr {round($strip_area(west) / $core_guess)}]
 set west [expr {$west_logic + $small_width + 2 * $halo}]
 set west [expr {($edge_x + $west + $origin_step - 1) / $origin_step * $origin_step - $edge_x}]
 set east_logic [expr {round($strip_area(east) / $core_guess)}]
-set column_gap [expr {[info exists bank_stack] ? $access_gap : $bank_gap}]
+set column_gap [expr {[info exists access_gap] ? $access_gap : $bank_gap}]
 set east [expr {$east_logic + 2 * $halo + $bank_columns * $bank_width + ($bank_columns - 1) * $column_gap}]
 set core_width [expr {$west + $array_width + $east}]
 set core_width [expr {($core_width + $site_width - 1) / $site_width * $site_width}]
@@ -215,17 +224,19 @@ foreach inst $tiles index {0 1 2 3 4 5 6 7} {
 # the bank of the west tile takes the inner place.
 set middle_y [expr {$array_y + $array_height / 2}]
 set outer_x [expr {$edge_x + $core_width - $bank_width}]
-set inner_x [expr {$outer_x - ($bank_columns - 1) * ($bank_width + $bank_gap)}]
+set inner_x [expr {$outer_x - ($bank_columns - 1) * ($bank_width + $column_gap)}]
 if {![info exists bank_stack]} {
-  foreach inst $banks index {0 1 2 3 4 5 6 7} {
-    set row_middle [expr {$array_y + ($index / 2) * $row_pitch + $tile_height / 2}]
+  set index 0
+  foreach inst $banks {
+    set row_middle [expr {$array_y + ($index / $row_banks) * $row_pitch + $tile_height / 2}]
     if {$one_column} {
       set x $outer_x
       set y [expr {$row_middle + ($index % 2 ? $bank_gap / 2 : -$bank_gap / 2 - $bank_height)}]
     } else {
-      set x [expr {$index % 2 ? $outer_x : $inner_x}]
+      set x [expr {$inner_x + ($index % $row_banks) * ($bank_width + $column_gap)}]
       set y [expr {$row_middle - $bank_height / 2}]
     }
+    incr index
     set y [expr {$y / $m5_pitch * $m5_pitch}]
     $inst setOrient R0
     $inst setLocation $x $y
@@ -235,7 +246,9 @@ if {![info exists bank_stack]} {
   # Stacked banks fill their columns from the south, bank k in column k div
   # BANK_STACK from the west, and each column is centred on the array. The
   # halos of neighbours in a column touch, so no rows are left between them.
-  foreach inst $banks index {0 1 2 3 4 5 6 7} {
+  set index -1
+  foreach inst $banks {
+    incr index
     set column [expr {$index / $bank_stack}]
     set count [expr {min($bank_stack, [llength $banks] - $column * $bank_stack)}]
     set stack_height [expr {$count * $bank_height + ($count - 1) * $bank_gap}]
@@ -246,6 +259,26 @@ if {![info exists bank_stack]} {
     $inst setLocation $x $y
     $inst setPlacementStatus FIRM
   }
+}
+
+# The close-queue memory of a derivative stands in the first bank column,
+# in the gap between the middle bank rows, with its pins facing the
+# readout. It is narrower than the M7 pitch, so it is shifted to the M7 pair
+# nearest to the column's centre, which then crosses its middle.
+if {[llength $queue_rams] == 1} {
+  set queue_ram [lindex $queue_rams 0]
+  set queue_width [[$queue_ram getMaster] getWidth]
+  set queue_height [[$queue_ram getMaster] getHeight]
+  source [file join [file dirname [info script]] m7_landings.tcl]
+  set pair_middle [expr {($first_landing + $m7_pair / 2) * $dbu}]
+  set pitch [expr {$m7_pitch * $dbu}]
+  set column_middle [expr {$inner_x + $bank_width / 2}]
+  set pair_middle [expr {$pair_middle + round(($column_middle - $pair_middle) / $pitch) * $pitch}]
+  set queue_x [expr {round(($pair_middle - $queue_width / 2) / $site_width) * $site_width}]
+  set queue_y [expr {($middle_y - $queue_height / 2) / $m5_pitch * $m5_pitch}]
+  $queue_ram setOrient R0
+  $queue_ram setLocation $queue_x $queue_y
+  $queue_ram setPlacementStatus FIRM
 }
 
 # The previous-round memory faces the syndrome pins at mid-height, with its
@@ -267,7 +300,7 @@ puts [format "floorplan: strips west %.3f, east %.3f, south %.3f, north %.3f um"
   [expr {$west * $um}] [expr {$east * $um}] [expr {$south * $um}] [expr {$north * $um}]]
 puts [format "floorplan: %d bank columns, unit area west %.1f, east %.1f, north %.1f um2" $bank_columns \
   {*}[lmap strip {west east north} {expr {[dict get $unit_area $strip] / $dbu / $dbu}}]]
-foreach inst [concat $tiles $banks [list $small_ram]] {
+foreach inst [concat $tiles $banks [list $small_ram] $queue_rams] {
   lassign [$inst getLocation] x y
   puts [format "floorplan: %s at %.3f %.3f" [$inst getName] [expr {$x * $um}] [expr {$y * $um}]]
 }

@@ -13,47 +13,7 @@ set core_y [expr {double([$core yMin]) / $dbu}]
 
 # TILE LANDINGS
 
-# The M7 pitch is an eighth of the column pitch, so every tile sees its M7
-# straps at the same places along its M6 supply pins. A quarter left the
-# banks at the east edge 3.5% below the supply.
-set tile_x {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "qdec_tile"} {
-    set tile [$inst getMaster]
-    lappend tile_x [lindex [$inst getLocation] 0]
-  }
-}
-set tile_x [lsort -integer -unique $tile_x]
-set column_pitch [expr {double([lindex $tile_x 1] - [lindex $tile_x 0]) / $dbu}]
-set m7_pitch [expr {$column_pitch / 8}]
-
-set pin_left ""
-set pin_right ""
-foreach mterm [$tile getMTerms] {
-  if {[$mterm getSigType] ne "POWER"} {
-    continue
-  }
-  foreach mpin [$mterm getMPins] {
-    foreach box [$mpin getGeometry] {
-      if {[[$box getTechLayer] getName] eq "M6"} {
-        set pin_left [expr {$pin_left eq "" ? [$box xMin] : min($pin_left, [$box xMin])}]
-        set pin_right [expr {$pin_right eq "" ? [$box xMax] : max($pin_right, [$box xMax])}]
-      }
-    }
-  }
-}
-
-# The pairs that fit over the pins are centred on them.
-set m7_width 0.544
-set m7_spacing 0.16
-set m7_pair [expr {2 * $m7_width + $m7_spacing}]
-set pin_span [expr {double($pin_right - $pin_left) / $dbu}]
-set landings [expr {int(($pin_span - $m7_pair) / $m7_pitch) + 1}]
-if {$landings < 2} {
-  error "pdn: only $landings M7 pair lands on each tile"
-}
-set first_landing [expr {double([lindex $tile_x 0] + $pin_left) / $dbu \
-  + ($pin_span - ($landings - 1) * $m7_pitch - $m7_pair) / 2}]
+source [file join [file dirname [info script]] m7_landings.tcl]
 set m7_offset [expr {fmod($first_landing + $m7_width / 2 - $core_x, $m7_pitch)}]
 
 # BUMP COLUMNS
@@ -122,7 +82,13 @@ set sram_halo {}
 if {[info exists ::env(SRAM_GRID_HALO_UM)]} {
   set sram_halo [list -halo $::env(SRAM_GRID_HALO_UM)]
 }
-foreach {grid cells m6_pitch} {previous_round fakeram7_64x28 1.536 banks fakeram7_256x32 3.072} {
+# A close-queue SRAM, which only a derivative has, is as narrow as the
+# previous-round memory and takes its density.
+set sram_grids {previous_round fakeram7_64x28 1.536 banks fakeram7_256x32 3.072}
+if {[[ord::get_db] findMaster fakeram7_64x21] ne "NULL"} {
+  lappend sram_grids queue fakeram7_64x21 1.536
+}
+foreach {grid cells m6_pitch} $sram_grids {
   define_pdn_grid -name $grid -macro -cells $cells -voltage_domains CORE {*}$sram_halo
   add_pdn_stripe -grid $grid -layer M5 -width 0.216 -spacing 0.384 -pitch 1.2 -offset 1.3
   add_pdn_stripe -grid $grid -layer M6 -width 0.288 -spacing 0.48 -pitch $m6_pitch -offset 0.3
