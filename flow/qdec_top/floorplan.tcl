@@ -29,9 +29,10 @@ foreach inst [$block getInsts] {
 set tiles [lmap pair [lsort -integer -index 0 $tiles] {lindex $pair 1}]
 set banks [lmap pair [lsort -integer -index 0 $banks] {lindex $pair 1}]
 set banks_per_tile [expr {[info exists ::env(BANKS_PER_TILE)] ? $::env(BANKS_PER_TILE) : 1}]
+set queue_srams [expr {[info exists ::env(QUEUE_SRAMS)] ? $::env(QUEUE_SRAMS) : 0}]
 if {[llength $tiles] != 8 || [llength $banks] != 8 * $banks_per_tile || [llength $small_rams] != 1
-    || [llength $queue_rams] > 1} {
-  error "floorplan: expected 8 tiles, [expr {8 * $banks_per_tile}] banks, 1 small RAM and at most 1 queue RAM"
+    || [llength $queue_rams] != $queue_srams} {
+  error "floorplan: expected 8 tiles, [expr {8 * $banks_per_tile}] banks, 1 small RAM and $queue_srams queue RAMs"
 }
 set small_ram [lindex $small_rams 0]
 
@@ -175,6 +176,18 @@ set south $band_min
 set north [expr {($north + $row_height - 1) / $row_height * $row_height}]
 set core_height [expr {$south + $array_height + $north}]
 
+# TILES
+
+set array_x [expr {$edge_x + $west}]
+set array_y [expr {$edge_y + $south}]
+foreach inst $tiles index {0 1 2 3 4 5 6 7} {
+  set x [expr {$array_x + ($index % $columns) * $column_pitch}]
+  set y [expr {$array_y + ($index / $columns) * $row_pitch}]
+  $inst setOrient R0
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+}
+
 # BUMP REACH
 
 # Bumps stand on a 50 um pitch from the die's lower-left corner, and a bump
@@ -195,6 +208,34 @@ if {[info exists ::env(EAST_BUMP_REACH)] && $::env(EAST_BUMP_REACH)} {
   }
 }
 
+# BANK COLUMNS ON M7 PAIRS
+
+# With BANK_M7_PAIRS set, each bank column moves east from its place until a
+# VDD and VSS pair of M7 straps crosses its banks a micron inside their
+# edges, clear of the via arrays of the banks' own grid. Each column keeps
+# its pin-side gap, and the core grows to the outer column's east edge.
+if {[info exists ::env(BANK_M7_PAIRS)] && $::env(BANK_M7_PAIRS) && ![info exists bank_stack]} {
+  source [file join [file dirname [info script]] m7_landings.tcl]
+  set pair_width [expr {round($m7_pair * $dbu)}]
+  set pair_start [expr {round($first_landing * $dbu)}]
+  set pitch [expr {round($m7_pitch * $dbu)}]
+  set pair_margin [expr {1 * $dbu}]
+  set x [expr {$edge_x + $core_width - $bank_columns * $bank_width - ($bank_columns - 1) * $column_gap}]
+  set bank_column_x {}
+  for {set column 0} {$column < $bank_columns} {incr column} {
+    set pair [expr {$pair_start + int(ceil(double($x + $pair_margin - $pair_start) / $pitch)) * $pitch}]
+    if {$pair + $pair_width > $x + $bank_width - $pair_margin} {
+      set x [expr {$pair + $pair_width + $pair_margin - $bank_width}]
+      set x [expr {($x - $edge_x + $site_width - 1) / $site_width * $site_width + $edge_x}]
+    }
+    lappend bank_column_x $x
+    set x [expr {$x + $bank_width + $column_gap}]
+  }
+  set core_width [expr {max($core_width, [lindex $bank_column_x end] + $bank_width - $edge_x)}]
+  set core_width [expr {($core_width + $site_width - 1) / $site_width * $site_width}]
+  set east [expr {$core_width - $west - $array_width}]
+}
+
 # DIE AND CORE
 
 set die_width [expr {$core_width + 2 * $edge_x}]
@@ -203,18 +244,6 @@ set um [expr {1.0 / $dbu}]
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" [expr {$die_width * $um}] [expr {$die_height * $um}]]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" [expr {$edge_x * $um}] [expr {$edge_y * $um}] \
   [expr {($edge_x + $core_width) * $um}] [expr {($edge_y + $core_height) * $um}]]
-
-# TILES
-
-set array_x [expr {$edge_x + $west}]
-set array_y [expr {$edge_y + $south}]
-foreach inst $tiles index {0 1 2 3 4 5 6 7} {
-  set x [expr {$array_x + ($index % $columns) * $column_pitch}]
-  set y [expr {$array_y + ($index / $columns) * $row_pitch}]
-  $inst setOrient R0
-  $inst setLocation $x $y
-  $inst setPlacementStatus FIRM
-}
 
 # BANKS AND PREVIOUS-ROUND MEMORY
 
@@ -232,6 +261,9 @@ if {![info exists bank_stack]} {
     if {$one_column} {
       set x $outer_x
       set y [expr {$row_middle + ($index % 2 ? $bank_gap / 2 : -$bank_gap / 2 - $bank_height)}]
+    } elseif {[info exists bank_column_x]} {
+      set x [lindex $bank_column_x [expr {$index % $row_banks}]]
+      set y [expr {$row_middle - $bank_height / 2}]
     } else {
       set x [expr {$inner_x + ($index % $row_banks) * ($bank_width + $column_gap)}]
       set y [expr {$row_middle - $bank_height / 2}]
@@ -272,7 +304,7 @@ if {[llength $queue_rams] == 1} {
   source [file join [file dirname [info script]] m7_landings.tcl]
   set pair_middle [expr {($first_landing + $m7_pair / 2) * $dbu}]
   set pitch [expr {$m7_pitch * $dbu}]
-  set column_middle [expr {$inner_x + $bank_width / 2}]
+  set column_middle [expr {[info exists bank_column_x] ? [lindex $bank_column_x 0] : $inner_x} + $bank_width / 2]
   set pair_middle [expr {$pair_middle + round(($column_middle - $pair_middle) / $pitch) * $pitch}]
   set queue_x [expr {round(($pair_middle - $queue_width / 2) / $site_width) * $site_width}]
   set queue_y [expr {($middle_y - $queue_height / 2) / $m5_pitch * $m5_pitch}]
