@@ -255,3 +255,50 @@ checks-wide:
 	  $(MAKE) --no-print-directory $$target $(WIDE_CHECK_SETTINGS) || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "checks of the wide top failed:$$failed"; exit 1; fi
+
+# RELEASE 4.0
+
+# The deep derivative takes the same checks as the wide top, with the close
+# queue's SRAM among the macros.
+DEEP_CHECKS = build/checks/deep
+DEEP_CHECK_SETTINGS = CHECKS=$(DEEP_CHECKS) TOP_SIGNOFF=build/signoff/qdec_top_deep \
+  TOP_FINAL_DEF=$(DEEP_TOP_ECO_RESULTS)/6_final.def TOP_CHAINS=$(DEEP_TOP_RESULTS)/scan_chains.txt \
+  TOP_KEY=qdec_top_deep SPINE_CHECK_DB=$(DEEP_TOP_ECO_RESULTS)/6_final.odb FLAT_NETS=$(DEEP_CHECKS)/spine/nets.txt \
+  SPINE_LAYERS='$(DEEP_SPINE_LAYERS)' SPINE_RULE=$(DEEP_SPINE_RULE) \
+  CHECK_RAM_MODELS='$(CHECK_RAM_MODELS) models/fakeram7_64x21.sv' \
+  CHECK_MACRO_LEFS='$(CHECK_MACRO_LEFS) $(PLATFORM_DIR)/lef/fakeram7_64x21.lef'
+DEEP_SPINE_LAYERS = $(shell sed -n 's/^export SPINE_LAYERS = //p' $(DEEP_TOP_CONFIG))
+DEEP_SPINE_RULE = $(shell sed -n 's/^export SPINE_RULE = //p' $(DEEP_TOP_CONFIG))
+DEEP_CHECK_TARGETS = check-spine check-scan-top check-reset-top check-flat-timing check-slvt-top check-ir check-floorplan-deep
+
+.PHONY: checks-deep check-floorplan-deep
+
+check-floorplan-deep:
+	scripts/qdec_top_check_floorplan $(DEEP_TOP_ECO_RESULTS)/6_final.def $(DEEP_TOP_CHECK_INPUTS)
+
+checks-deep:
+	@failed=; \
+	for target in $(DEEP_CHECK_TARGETS); do \
+	  $(MAKE) --no-print-directory $$target $(DEEP_CHECK_SETTINGS) || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "checks of the deep top failed:$$failed"; exit 1; fi
+
+# GLOBAL ROUTE PARASITICS
+
+# The released top's global route estimate against its sign-off extraction,
+# net by net. GROUTE_SETTINGS names layer values sourced after the platform's.
+GROUTE_WORK = build/checks/groute
+GROUTE_SETTINGS ?=
+
+.PHONY: groute-compare
+groute-compare:
+	rm -rf $(GROUTE_WORK) && mkdir -p $(GROUTE_WORK)
+	PLATFORM_DIR=$(PLATFORM_DIR) \
+	COMPARE_GRT_DB=$(TOP_RESULTS)/5_1_grt.odb COMPARE_GRT_SDC=$(TOP_RESULTS)/5_1_grt.sdc \
+	COMPARE_ROUTED_DEF=$(SPINE_RESULTS)/6_final.def \
+	COMPARE_SPEF=build/signoff/qdec_top-spine/parasitics/SS.spef \
+	COMPARE_SIGNOFF_REPORT=build/signoff/qdec_top-spine/report.json \
+	COMPARE_TILE_LIB=$(TILE_VIEWS)/qdec_tile_slow.lib \
+	COMPARE_WORK=$(abspath $(GROUTE_WORK)) $(if $(GROUTE_SETTINGS),COMPARE_SETTINGS=$(abspath $(GROUTE_SETTINGS))) \
+	  $(call layout_session,scripts/qdec_groute_compare.tcl,$(GROUTE_WORK)/compare.log)
+	@cat $(GROUTE_WORK)/summary.rpt
