@@ -171,6 +171,7 @@ include flow/qdec_top/top.mk
 include flow/qdec_tile_fast/tile.mk
 include flow/qdec_top_fast/top.mk
 include flow/qdec_top_wide/top.mk
+include flow/qdec_top_deep/top.mk
 
 # FUNCTION AND DOCUMENTS
 
@@ -189,7 +190,7 @@ docs-check:
 	done
 	@echo "documents: $(words $(DOCUMENTS)) read without warnings"
 
-function-check: splits-sources fast-sources wide-sources
+function-check: splits-sources fast-sources wide-sources deep-sources
 	signoff lock
 	signoff run signoff/qdec_top.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/qdec_top_function
 	signoff run signoff/qdec_tile.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/qdec_tile_function
@@ -198,6 +199,7 @@ function-check: splits-sources fast-sources wide-sources
 	signoff run signoff/qdec_top_fast.toml --only lock,design,bench --out $(CI_DIR)/qdec_top_fast_function
 	signoff run signoff/qdec_tile_fast.toml --only lock --out $(CI_DIR)/qdec_tile_fast_lock
 	signoff run signoff/qdec_top_wide.toml --only lock --out $(CI_DIR)/qdec_top_wide_lock
+	signoff run signoff/qdec_top_deep.toml --only lock --out $(CI_DIR)/qdec_top_deep_lock
 
 # CI
 
@@ -242,6 +244,11 @@ pictures: $(TILE_RESULTS)/6_final.def
 wide-picture: $(WIDE_TOP_ECO_RESULTS)/6_final.gds
 	$(call picture,$(WIDE_TOP_ECO_RESULTS)/6_final.def,doc/images/qdec_top_wide.png,$(TOP_TILE_VIEWS)/qdec_tile.lef)
 
+# The routed deep top, for the README's table of the derivative.
+.PHONY: deep-picture
+deep-picture: $(DEEP_TOP_ECO_RESULTS)/6_final.gds
+	$(call picture,$(DEEP_TOP_ECO_RESULTS)/6_final.def,doc/images/qdec_top_deep.png,$(TOP_TILE_VIEWS)/qdec_tile.lef $(PLATFORM_DIR)/lef/fakeram7_64x21.lef)
+
 # The routed fast top, for the README's table of the fast grade.
 .PHONY: fast-picture
 fast-picture: $(FAST_TOP_ECO_RESULTS)/6_final.gds
@@ -261,7 +268,7 @@ include scripts/views.mk
 # runs, and the target fails if any of them did. A top runs its tile's
 # sign-off only when no run is newer than the tile's views, so that the
 # whole sequence signs each tile off once.
-.PHONY: signoff top-signoff splits-signoff spine-signoff top-fast-signoff top-wide-signoff release
+.PHONY: signoff top-signoff splits-signoff spine-signoff top-fast-signoff top-wide-signoff top-deep-signoff release
 TILE_SIGNOFF_REPORT = build/signoff/qdec_tile/report.json
 FAST_TILE_SIGNOFF_REPORT = build/signoff/qdec_tile_fast/report.json
 .PRECIOUS: $(TILE_SIGNOFF_REPORT) $(FAST_TILE_SIGNOFF_REPORT)
@@ -287,11 +294,15 @@ top-fast-signoff: top-fast-eco $(FAST_TILE_SIGNOFF_REPORT)
 top-wide-signoff: top-wide-eco $(TILE_SIGNOFF_REPORT)
 	signoff run signoff/qdec_top_wide.toml $(SIGNOFF_FLAGS)
 
+top-deep-signoff: top-deep-eco $(TILE_SIGNOFF_REPORT)
+	signoff run signoff/qdec_top_deep.toml $(SIGNOFF_FLAGS)
+
 signoff:
 	@failed=; \
 	for target in tile-signoff top-signoff splits-signoff spine-signoff tile-fast-signoff top-fast-signoff \
-	  top-wide-signoff tile-fast-equiv-final top-fast-equiv-final top-wide-equiv-final \
-	  checks checks-splits checks-spine checks-fast checks-wide views views-fast views-wide; do \
+	  top-wide-signoff top-deep-signoff tile-fast-equiv-final top-fast-equiv-final top-wide-equiv-final \
+	  top-deep-equiv-final checks checks-splits checks-spine checks-fast checks-wide checks-deep \
+	  views views-fast views-wide views-deep; do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff failed:$$failed"; exit 1; fi

@@ -1,7 +1,8 @@
 # Worst setup slack by path class at the slow corner, in the functional
 # view, on one stage's database. The classes follow the data flow: the
-# tile's broadcast into the slots, its ports, the stream ports, the SRAMs
-# and the tiles' pins at the top, and the clock crossings.
+# tile's broadcast into the slots, its ports, the stream ports, the paths
+# into and out of the banks, the other SRAMs, the tiles' pins at the top,
+# and the clock crossings.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(CLASS_STAGE).odb $::env(CLASS_STAGE).sdc
 if {[info exists ::env(CLASS_SPEF)]} {
@@ -22,6 +23,15 @@ set_case_analysis 0 [get_ports test_mode]
 proc path_class {start end group} {
   if {$group ne "clk"} {
     return crossing
+  }
+  if {[regexp {^u_queue_memory\.u_macro} $start] || [regexp {^u_queue_memory\.u_macro} $end]} {
+    return queue_sram
+  }
+  if {[regexp {^g_bank\[[0-9]+\]\.u_bank\.u_macro/} $end]} {
+    return bank_in
+  }
+  if {[regexp {^g_bank\[[0-9]+\]\.u_bank\.u_macro/} $start]} {
+    return bank_out
   }
   foreach {pattern class} {
     {^syn_} syndrome_port

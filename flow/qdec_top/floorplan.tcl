@@ -6,7 +6,8 @@ set dbu [$block getDbUnitsPerMicron]
 # MACROS BY MASTER
 
 # Tiles and banks are ordered by the index of their generate block, so that
-# bank k sits beside tile k.
+# bank k sits beside tile k. The netlist keeps the index's brackets escaped,
+# and with more than ten banks the order of the names is not the index's.
 set tiles {}
 set banks {}
 set small_rams {}
@@ -17,7 +18,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set index 0
-  regexp {\[([0-9]+)\]} [$inst getName] -> index
+  regexp {\[([0-9]+)\\?\]} [$inst getName] -> index
   switch [$master getName] {
     qdec_tile { lappend tiles [list $index $inst] }
     fakeram7_256x32 { lappend banks [list $index $inst] }
@@ -157,6 +158,29 @@ set core_guess [expr {$array_height + 2 * $band_min}]
 set west_logic [expr {round($strip_area(west) / $core_guess)}]
 set west [expr {$west_logic + $small_width + 2 * $halo}]
 set west [expr {($edge_x + $west + $origin_step - 1) / $origin_step * $origin_step - $edge_x}]
+
+# The grid snaps its M7 straps to the M7 tracks, so where the array's origin
+# falls between tracks decides where the straps land on each tile. With
+# TILE_LANDING_UM set, the origin moves east by the origin step until that
+# offset from a tile's origin lies on a track, and the tiles then see their
+# straps exactly where the tile's own drop analysis fed them.
+if {[info exists ::env(TILE_LANDING_UM)]} {
+  set tracks [open $::env(MAKE_TRACKS)]
+  set track_text [read $tracks]
+  close $tracks
+  if {![regexp {make_tracks M7 -x_offset ([0-9.]+) -x_pitch ([0-9.]+)} $track_text -> track_offset track_pitch]} {
+    error "floorplan: no M7 tracks in $::env(MAKE_TRACKS)"
+  }
+  set landing [expr {round(($::env(TILE_LANDING_UM) - $track_offset) * $dbu)}]
+  set track_pitch [expr {round($track_pitch * $dbu)}]
+  set step 0
+  while {($edge_x + $west + $landing) % $track_pitch != 0} {
+    set west [expr {$west + $origin_step}]
+    if {[incr step] == $track_pitch} {
+      error "floorplan: no array origin puts the tiles' M7 landings on tracks"
+    }
+  }
+}
 set east_logic [expr {round($strip_area(east) / $core_guess)}]
 set column_gap [expr {[info exists access_gap] ? $access_gap : $bank_gap}]
 set east [expr {$east_logic + 2 * $halo + $bank_columns * $bank_width + ($bank_columns - 1) * $column_gap}]
