@@ -22,6 +22,12 @@ export BANK_ACCESS_UM = 4
 export QUEUE_SRAMS = 1
 export BANK_M7_PAIRS = 1
 
+# The north strip holds the register file and BIST with eighteen fail bits.
+# At the released height its wiring overflowed the global route by 53
+# tracks on 51 gcell edges beside the column channel's mouth, so the strip
+# is as tall as a row channel.
+export NORTH_CORRIDOR = 1
+
 # The tile's drop analysis feeds its M6 pins at M7 landings 3.040 um from
 # its origin and every 9.216 um after (signoff/qdec_tile.toml). The array's
 # origin is put where that landing lies on an M7 track.
