@@ -570,3 +570,119 @@ the window's last ``pair_valid``, and the tile is then empty and loading. A
 window of n events gives between n/2 and n pairs. ``evt_ready`` is high while
 the tile is loading and reaches the top two cycles late, so the top keeps its
 own busy bit from ``evt_last`` to ``pair_last``.
+
+Deep derivative (release 4.0)
+-----------------------------
+
+``qdec_top_deep`` has the ports, the correction stream and the rules of
+this document, with a deeper pair store: eight window regions per tile in
+two banks, and a close queue of 80 descriptors. It lets the correction
+stream stall for longer before the syndrome stream stops. This section
+gives what differs. ``ID`` reads version 3.
+
+Registers
+~~~~~~~~~
+
+Every register not listed here is as in the table above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x51DC_0340
+     - [31:16] 0x51DC, [15:8] version 3, [7:0] ``SLOTS``
+   * - 0x034
+     - ``BIST_STATUS``
+     - RO
+     - 0
+     - [0] ``BUSY``, [1] ``DONE``, [2] ``FAIL`` (any of the eighteen
+       macros failed), [16] the previous-round memory failed, [24:17] bit
+       17 + k: a bank of tile k failed (bank 2k or 2k + 1), [25] the close
+       queue memory failed
+   * - 0x03C
+     - ``BIST_FAIL``
+     - RO
+     - 0
+     - [17:0] failing macros: bit 0 the previous-round memory, bit 1 + j
+       bank j (j = 0 to 15), bit 17 the close queue memory
+
+``BIST_STATUS`` keeps the released meaning of its bits for software that
+reads a failing tile store. ``BIST_FAIL`` names the macro. Both read the
+same fail bits, which a core reset and the start of a new test clear, so
+``FAIL`` is set when and only when ``BIST_FAIL`` is not zero. A write to 0x03C ends with an error. On
+the released top a read of 0x03C ends with an error.
+
+Pair store
+~~~~~~~~~~
+
+Tile k stores its pairs in bank 2k (regions 0 to 3) and bank 2k + 1
+(regions 4 to 7), and takes its windows into the regions in order. A tile
+gets a window to match only when one of its eight regions is free.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - pair write and readout read of one bank in one cycle
+     - the write goes first, the read repeats; output unchanged
+   * - pair write into one bank of a tile and a readout read of its other
+       bank in one cycle
+     - both go ahead
+   * - close queue push into the queue memory and a read of its next
+       descriptor in one cycle
+     - the push goes first, the read waits a cycle; output unchanged
+
+Stall capacity
+~~~~~~~~~~~~~~
+
+With ``cor_tready`` low, the syndrome stream stops for good once every
+region is taken and the patch FIFOs or the close queue can take nothing
+more. The derivative's capacity is specified for this case:
+
+- ``cor_tready`` is low from a core reset on,
+- all eight patches start at the same round and send rows in patch order
+  (patch 0 to 7 for each round and row index), and each row gives at most
+  one event,
+- every window closes at its last round (rule 5) and holds more than eight
+  events.
+
+Then exactly 72 windows close (``WINDOWS`` reads 72) before
+``syn_tready`` stays low. Each tile then holds eight matched windows and
+is loading a ninth, so ``TILES`` reads 0xFF00, and the patch FIFOs are
+full. While ``cor_tready`` is low, ``syn_tready`` stays low for good once
+it has been low for 200 cycles and ``TILES`` then shows no tile matching.
+Shorter stalls come only from a busy tile or a row of many events. When
+``cor_tready`` rises, the correction stream carries every
+closed window in close order, exactly as the reference model gives it, and
+the stream resumes. The released top, with four regions and a 16-entry
+queue, stops after 13 windows in the same case.
+
+Shorter windows stop the stream at the close queue instead, after more
+than 72 windows. Each tile then also holds eight matched windows, and the
+number depends on the window sizes, because windows of up to four pairs
+can leave through the readout's word buffer while ``cor_tready`` is low.
+In every case the queue never overflows and no event is lost.
+
+A core reset and a BIST run empty the close queue and every region, as in
+the released top. The queue memory's contents are not cleared, since
+nothing is read from it before it is written again.
+
+Memory BIST
+~~~~~~~~~~~
+
+``BIST_CTRL.START`` runs March C- on all eighteen macros at once: the
+previous-round memory, the sixteen banks and the close queue memory. The
+start conditions, the memory clear that follows and the timing are
+unchanged: ``DONE`` rises 2,563 cycles after the cycle in which the start
+is accepted. A start is refused while a descriptor is anywhere in the
+close queue, its memory or the readout's head register. A stuck bit in one
+macro sets only that macro's bit in ``BIST_FAIL`` and its bit in
+``BIST_STATUS``.

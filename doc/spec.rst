@@ -719,3 +719,185 @@ SRAM) and 1.17% on VSS (at a clock leaf buffer beside bank 4), against
 placement reads 0.86% against 3% (tile 7, VDD, runs/qdec_top_wide_ir_placements.rst).
 As in the fast grade, the SRAMs' power is sign-off's estimate from their
 views.
+
+Deep derivative (release 4.0)
+-----------------------------
+
+Release 4.0 adds ``qdec_top_deep`` for a decoder chip whose qubit-control
+block can hold ``cor_tready`` low for a long time. With every patch
+streaming and the correction stream stalled, the released top stops taking
+rows after 11 to 13 closed windows, although its regions would hold 32.
+The derivative lets every tile hold eight windows in that case. Its
+function is release 1.2's with two changes: each tile's pair store has
+eight regions in two banks, and the close queue holds 80 descriptors, most
+of them in a macro. Window rules, slot order, pair order, the correction
+word, the throughput and the round overhead are unchanged, and the
+correction stream remains a function of the syndrome stream alone. Ports,
+pin edges, clocks, modes and budgets are release 1.2's, and the tile is the
+released hard macro with its views unchanged.
+
+The RTL is release 1.2's (the frozen sources with the 1.1 patches) with
+``eco/deep_rtl.patch`` on top. The patch changes the collector, the
+readout, the BIST controller, the register file and the top, and adds the
+queue macro's wrapper ``qdec_sram_64x21``. The register map differs in
+``ID``, ``BIST_STATUS`` and a new ``BIST_FAIL`` register, as
+*Verbena-QDEC interface* gives under Deep derivative.
+
+Pair store
+~~~~~~~~~~
+
+Each tile has eight regions of 64 words, one window each. They lie in two
+``fakeram7_256x32`` macros, regions 0 to 3 in the first and 4 to 7 in the
+second, region r at word (r mod 4) x 64. Bank j serves tile j div 2.
+
+=========  =========  ============  =====================
+Bank       Tile       Regions       Instance
+=========  =========  ============  =====================
+2k         k          0 to 3        ``g_bank[2k].u_bank``
+2k + 1     k          4 to 7        ``g_bank[2k+1].u_bank``
+=========  =========  ============  =====================
+
+The collector allocates a tile's regions in order, 0 to 7 and round again,
+and the readout reads them in the same order, because windows of one patch
+close, match and leave in order. A descriptor therefore needs no region
+number and stays (tile, base round), 19 bits. The collector keeps a fill
+pointer and a head pointer of three bits, a count of reserved regions of
+four bits, and a pair count and done bit per region. A tile gets
+``evt_last`` only when fewer than eight of its regions are reserved.
+
+The pair write has priority over a readout read of the same macro, and the
+read that meets it is not granted and repeats in the next cycle, as in the
+released top. A read of the other macro of the pair goes ahead in the
+same cycle as the write. The readout takes the word from the macro that
+holds the head region, chosen by the head pointer's upper bit, which it
+registers with the read.
+
+Close queue
+~~~~~~~~~~~
+
+The close queue keeps the released register stage and adds a macro and a
+head register behind it:
+
+- The push register takes the extractor's push, as released.
+- The register stage is the released 16-entry FIFO in flops.
+- The register stage writes its oldest entry into the ``fakeram7_64x21``
+  macro (``u_queue_memory``) in every cycle in which it holds one and the
+  macro has room. The macro is a circular buffer of 64 words with a write
+  and a read pointer, and a descriptor takes bits [18:0] of a word. Bits
+  [20:19] are written as zero.
+- The macro is read into the head register ahead of the readout's need: a
+  read is issued when the macro holds an entry, no read is in flight and
+  the head register is empty or is taken in that cycle. The word arrives
+  in the next cycle and is loaded into the head register at its end, so
+  the macro's clock-to-output time (218 ps) meets only that register.
+- The readout takes its next window from the head register, in the
+  cycle in which it has no active window.
+
+The macro is single-port. A write and a read in one cycle would collide,
+so the write goes first and the read waits for a cycle without one.
+Writes come in short bursts (at most two for a row, and one a cycle during
+a flush), so a waiting read soon finds a free cycle. The register stage
+holds more than one entry only while the macro is full.
+
+A descriptor pushed into an empty queue reaches the head register four
+cycles after the push register, three cycles later than in the released
+top. A tile needs at least one round of 132 cycles to match a window, so
+the delay never holds up the readout. The readout takes a descriptor at
+most every three cycles (a window of one pair), and the read-ahead refills
+the head register within two, so the rate is unchanged.
+
+The extractor reads a row only while the queue has room for the seven
+pushes that may still follow from rows read before (the released rule).
+The queue's count is the register stage, the macro and a read in flight.
+The head register is not counted, since the readout holds it like its
+active window. Room is kept while the count is at most 73, or 72 while the
+push register holds a descriptor. The register stage can only be full
+while the macro is full, so the released assertion, which fails when a
+push meets a full register stage that is not written into the macro in
+that cycle, covers the whole queue.
+
+Stall capacity
+~~~~~~~~~~~~~~
+
+We size the queue for the case in which ``cor_tready`` stays low from an
+empty decoder while all eight patches stream rows in patch order. The
+readout takes the first descriptor at once and starts its window, the head
+register takes the second, and nothing drains after that, because the
+word buffer and the output register fill with the first window's first
+five pairs. The active window keeps its region.
+
+For each tile, with windows of more than eight events:
+
+- Its first eight windows match and fill the eight regions.
+- The ninth window loads into the tile, but its ``evt_last`` waits for a
+  region. Its last item stays at the head of the patch FIFO.
+- The tenth window's events fill the other seven FIFO entries. The
+  encoder stops at the next event of that patch, and the stream stops with
+  it, before the tenth window can close.
+
+So 8 x (8 + 1) = 72 windows close. Two of them are held by the readout,
+and 70 wait in the queue. For the stream to stop at the FIFOs and not at
+the queue, the room must still be there at 70 entries, so the queue needs
+at least 70 + 7 = 77 entries, or 72 - 2 + 7. The released 16-entry stage
+in front of a 64-word macro gives 80. The ``fakeram7_64x21`` is the
+smallest macro of the kit that holds a descriptor, and 16 + 64 is the
+first sum of the released stage and a macro that reaches 77. In general
+the depth is tiles x (regions + 1) - 2 + 7 for windows longer than the
+patch FIFO (eight items).
+
+Shorter windows let more windows close in the FIFO, and then the queue's
+room stops the stream. At 80 entries the room falls when the 74th entry
+arrives, with 76 windows closed. That is still more than 72, so every tile
+holds its eight regions whatever the window size. Windows of four pairs or
+fewer also leave the readout while the stream is stalled, because the word
+buffer and the output register take five pairs, so a few more close.
+
+The same count gives the other two figures. The released top has no head
+register and a 16-entry queue, so its room falls at 16 - 7 + 1 = 10
+entries, with 11 windows closed, where its regions and tiles could take
+8 x (4 + 1) = 40. A 64-entry queue with a head register would stop at
+64 - 7 + 1 = 58 entries and 60 windows, with tiles 0 to 3 holding eight
+windows and tiles 4 to 7 holding seven.
+
+=========================  =======  ====  =======  =====  ====  ==========
+Queue                      Regions  Head  Entries  Model  RTL   Stopped by
+=========================  =======  ====  =======  =====  ====  ==========
+released                   4        no    16       11     13    queue room
+64 entries                 8        yes   64       60     62    queue room
+derivative, long windows   8        yes   80       72     72    patch FIFO
+derivative, short windows  8        yes   80       76     83    queue room
+=========================  =======  ====  =======  =====  ====  ==========
+
+The model column comes from the reference model (``stall_windows`` in
+``model/qdec_model.py``), which streams one event a row and matches
+without delay. A window counts as closed there when its closing row is
+read, since the close queue push is decided then. The RTL column is a
+simulation of the patched RTL with ``cor_tready`` low from reset and all
+patches streaming rows of at most one event from round 0, ``WIN_ROUNDS``
+15. Long windows held 9 to 61 events, short ones 1 to 5, and the
+64-entry row is the derivative with its room set for 64 entries. In every
+run the correction stream that followed equalled the model's, and the
+queue's assertion held.
+
+In the RTL the room is registered, and it counts a row's pushes about six
+cycles after the row is read. In patch order the closing rows follow each
+other, so two rows read before the room falls still close their windows,
+and with long windows a queue that stops by its room takes two windows
+more than the model. Short windows add those that leave through the word
+buffer. Where the FIFOs stop the stream, the figure is exact.
+
+Memory BIST
+~~~~~~~~~~~
+
+March C- runs on all eighteen macros at once: the previous-round memory,
+the sixteen banks and the queue macro. The controller is the released one
+with wider fail bits. The queue macro has 64 words like the previous-round
+memory and takes the same enable, which is active on addresses 0 to 63 of
+each element. Each wrapper registers the controls and its read compare as
+before, so ``DONE`` still rises 2,563 cycles after the start. Each macro
+has its own fail bit, in this order: 0 the previous-round memory, 1 + j
+bank j (1 to 16), 17 the queue macro. A stuck bit in one macro sets only
+that macro's bit.
+
+The queue macro's contents are not kept across a reset or BIST. Its
+pointers are cleared with the readout, so the queue starts empty.

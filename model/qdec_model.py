@@ -216,6 +216,101 @@ def run(items, slots=SLOTS):
     return Result(decoder.words(), dict(decoder.counters), decoder.closed)
 
 
+# STALL CAPACITY
+
+@dataclass(frozen=True)
+class PairStore:
+    regions: int            # per tile
+    queue_depth: int        # close queue entries behind the readout
+    head_register: bool     # next descriptor read ahead of the readout
+    fifo_depth: int = 8     # items per patch FIFO
+    reserved: int = 7       # pushes that a row read now may still make
+
+
+RELEASED_STORE = PairStore(regions=4, queue_depth=16, head_register=False)
+DEEP_STORE = PairStore(regions=8, queue_depth=80, head_register=True)
+
+
+@dataclass
+class Stall:
+    windows: int            # closed before the stream stops for good
+    held: list              # done regions per tile
+    loaded: list            # tiles holding a closed window that waits for a region
+    queue: int              # close queue entries at the stop
+    cause: str              # "queue" or "fifo"
+
+
+# Windows that close with cor_tready low from an empty decoder before the
+# stream stops for good. Every patch streams windows of window_events
+# events in patch order, one event a row, each window closing on its last
+# event. Matching takes no time, so the loop ends in the state in which the
+# stream stays stopped. A window counts when its closing row is read, since
+# the close queue push is decided then.
+def stall_windows(store, window_events, windows_per_patch=64):
+    items = [(patch, index == window_events - 1)
+             for _ in range(windows_per_patch)
+             for index in range(window_events)
+             for patch in range(PATCHES)]
+    fifo = [[] for _ in range(PATCHES)]
+    used = [0] * PATCHES
+    waiting = [False] * PATCHES
+    readout = 2 if store.head_register else 1
+    row_stage = None
+    encoder = None
+    closed = 0
+    position = 0
+
+    def queue_count():
+        return closed - min(closed, readout)
+
+    progress = True
+    while progress:
+        progress = False
+
+        # Distributor: events load at once, a close waits for a region
+        for patch in range(PATCHES):
+            while fifo[patch]:
+                if fifo[patch][0] and used[patch] == store.regions:
+                    waiting[patch] = True
+                    break
+                if fifo[patch].pop(0):
+                    used[patch] += 1
+                waiting[patch] = False
+                progress = True
+
+        # Encoder into the patch FIFO
+        if encoder is not None and len(fifo[encoder[0]]) < store.fifo_depth:
+            fifo[encoder[0]].append(encoder[1])
+            encoder = None
+            progress = True
+
+        if encoder is None and row_stage is not None:
+            encoder = row_stage
+            row_stage = None
+            progress = True
+
+        # Row read, only with room for the reserved pushes
+        room = queue_count() <= store.queue_depth - store.reserved
+        if row_stage is None and position < len(items) and room:
+            row_stage = items[position]
+            position += 1
+            closed += row_stage[1]
+            progress = True
+
+    if position == len(items):
+        raise ValueError("the stream never stopped: give more windows per patch")
+    cause = "fifo" if queue_count() <= store.queue_depth - store.reserved else "queue"
+    return Stall(closed, used, waiting, queue_count(), cause)
+
+
+# Entries that let every window close that the regions and FIFOs allow
+def queue_depth_needed(store, window_events):
+    if window_events <= store.fifo_depth:
+        raise ValueError("short windows close in the FIFO: the queue's room bounds them")
+    readout = 2 if store.head_register else 1
+    return PATCHES * (store.regions + 1) - readout + store.reserved
+
+
 # CASE FILES
 
 ROW_LINE = re.compile(r"row (\d+) (\d+) (\d+) ([0-9a-fA-F]{7})")

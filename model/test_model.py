@@ -6,7 +6,8 @@ import traceback
 sys.dont_write_bytecode = True
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
-from qdec_model import BOUNDARY, Decoder, Event, match, parse_line, run  # noqa: E402
+from qdec_model import (BOUNDARY, DEEP_STORE, RELEASED_STORE, Decoder, Event, PairStore,  # noqa: E402
+                        match, parse_line, queue_depth_needed, run, stall_windows)
 
 X, Z = 0, 1
 
@@ -237,6 +238,57 @@ def test_every_event_matched_once():
     slots = [slot for pair in pairs for slot in pair if slot != BOUNDARY]
     assert sorted(slots) == list(range(42))
     assert len(pairs) == 42 - sum(1 for pair in pairs if pair[1] != BOUNDARY)
+
+
+# STALL CAPACITY
+
+def test_stall_released_top():
+    stall = stall_windows(RELEASED_STORE, 64)
+    assert (stall.windows, stall.queue, stall.cause) == (11, 10, "queue")
+    assert stall.held == [2, 2, 2, 1, 1, 1, 1, 1]
+
+
+def test_stall_deep_full_windows():
+    for events in (9, 16, 64):
+        stall = stall_windows(DEEP_STORE, events)
+        assert (stall.windows, stall.queue, stall.cause) == (72, 70, "fifo")
+        assert stall.held == [8] * 8
+        assert stall.loaded == [True] * 8
+
+
+def test_stall_queue_of_64():
+    stall = stall_windows(PairStore(regions=8, queue_depth=64, head_register=True), 64)
+    assert (stall.windows, stall.queue, stall.cause) == (60, 58, "queue")
+    assert stall.held == [8, 8, 8, 8, 7, 7, 7, 7]
+
+
+def test_stall_short_windows():
+    for events in (1, 2, 7):
+        stall = stall_windows(DEEP_STORE, events)
+        assert (stall.windows, stall.queue, stall.cause) == (76, 74, "queue")
+        assert stall.held == [8] * 8
+
+
+def test_queue_depth_needed():
+    assert queue_depth_needed(DEEP_STORE, 64) == 77
+    assert queue_depth_needed(RELEASED_STORE, 64) == 46
+    exact = PairStore(regions=8, queue_depth=77, head_register=True)
+    short = PairStore(regions=8, queue_depth=76, head_register=True)
+    assert stall_windows(exact, 64).cause == "fifo"
+    assert stall_windows(short, 64).cause == "queue"
+    try:
+        queue_depth_needed(DEEP_STORE, 8)
+    except ValueError:
+        return
+    raise AssertionError("accepted windows no longer than the FIFO")
+
+
+def test_stall_needs_enough_windows():
+    try:
+        stall_windows(DEEP_STORE, 64, windows_per_patch=9)
+    except ValueError:
+        return
+    raise AssertionError("reported a stop that the stream never reached")
 
 
 # CASE FILE SYNTAX
