@@ -84,7 +84,7 @@
   "flow": {
     "config": "flow/qdec_top_deep/config.mk",
     "sdc": [
-      "constraints/qdec_top_func.sdc"
+      "constraints/qdec_top_deep_func.sdc"
     ]
   },
   "goal": {

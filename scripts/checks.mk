@@ -263,7 +263,7 @@ checks-wide:
 DEEP_CHECKS = build/checks/deep
 DEEP_CHECK_SETTINGS = CHECKS=$(DEEP_CHECKS) TOP_SIGNOFF=build/signoff/qdec_top_deep \
   TOP_FINAL_DEF=$(DEEP_TOP_ECO_RESULTS)/6_final.def TOP_CHAINS=$(DEEP_TOP_RESULTS)/scan_chains.txt \
-  TOP_KEY=qdec_top_deep SPINE_CHECK_DB=$(DEEP_TOP_ECO_RESULTS)/6_final.odb FLAT_NETS=$(DEEP_CHECKS)/spine/nets.txt \
+  TOP_KEY=qdec_top_deep TOP_CONSTRAINTS=constraints/qdec_top_deep SPINE_CHECK_DB=$(DEEP_TOP_ECO_RESULTS)/6_final.odb FLAT_NETS=$(DEEP_CHECKS)/spine/nets.txt \
   SPINE_LAYERS='$(DEEP_SPINE_LAYERS)' SPINE_RULE=$(DEEP_SPINE_RULE) \
   CHECK_RAM_MODELS='$(CHECK_RAM_MODELS) models/fakeram7_64x21.sv' \
   CHECK_MACRO_LEFS='$(CHECK_MACRO_LEFS) $(PLATFORM_DIR)/lef/fakeram7_64x21.lef'

@@ -11,11 +11,11 @@ gds = "build/qdec_top_deep/results/asap7/qdec_top/eco/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/qdec_top_func.sdc"]
+sdc = ["constraints/qdec_top_deep_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/qdec_top_shift.sdc"]
+sdc = ["constraints/qdec_top_deep_shift.sdc"]
 
 # Ports and modes that the specification gives no budget, such as the clocks,
 # the resets and the stream ports in shift, have the same driver and load and

@@ -2,6 +2,11 @@
 # tile and the close queue in an SRAM, around the released tile.
 include $(dir $(lastword $(MAKEFILE_LIST)))../qdec_top/config.mk
 
+# CONSTRAINTS
+
+# The released top's, with the close queue's SRAM derated as the others.
+export SDC_FILE = $(PROJECT_DIR)/constraints/qdec_top_deep_flow.sdc
+
 # MACROS
 
 RAM_LEFS += $(PLATFORM_DIR)/lef/fakeram7_64x21.lef

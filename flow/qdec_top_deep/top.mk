@@ -29,7 +29,8 @@ DEEP_TOP_CONFIG = flow/qdec_top_deep/config.mk
 DEEP_TOP_RTL = $(patsubst rtl/%,$(DEEP_SRC)/rtl/%,$(TOP_RTL)) $(DEEP_SRC)/rtl/qdec_sram_64x21.sv
 DEEP_RAM_LIBS = $(TOP_RAM_LIBS) $(LIB_DIR)/fakeram7_64x21.lib
 DEEP_MACRO_LIBS = $(DEEP_RAM_LIBS) $(abspath $(TOP_TILE_VIEWS))/qdec_tile_slow.lib
-DEEP_TOP_SDCS = $(TOP_SDCS)
+DEEP_TOP_SDC = constraints/qdec_top_deep_flow.sdc
+DEEP_TOP_SDCS = $(TOP_SDCS) $(addprefix constraints/,qdec_top_deep_flow.sdc qdec_top_deep_func.sdc qdec_top_deep_shift.sdc)
 DEEP_TOP_NETLIST = $(DEEP_TOP_DIR)/synth/qdec_top.v
 
 .PHONY: top-deep-synth top-deep-floorplan top-deep-global-place top-deep-place
@@ -41,7 +42,7 @@ $(DEEP_TOP_DIR)/digest/synth: $(DEEP_SRC)/applied $(TOP_TILE_VIEWS)/qdec_tile.le
 	$(call digest,$(DEEP_TOP_RTL) $(DEEP_TOP_SDCS) tools/synth.tcl $(TOP_TILE_VIEWS)/qdec_tile_slow.lib,$(SYNTH_SETTINGS) $(TOOL_VERSIONS))
 
 $(DEEP_TOP_NETLIST): $(DEEP_TOP_DIR)/digest/synth
-	$(call synthesize,qdec_top,$(DEEP_TOP_DIR)/synth,$(TOP_SDC),$(DEEP_TOP_RTL),$(DEEP_TOP_DIR)/logs/synth.log,$(DEEP_MACRO_LIBS))
+	$(call synthesize,qdec_top,$(DEEP_TOP_DIR)/synth,$(DEEP_TOP_SDC),$(DEEP_TOP_RTL),$(DEEP_TOP_DIR)/logs/synth.log,$(DEEP_MACRO_LIBS))
 
 # DEEP TOP LAYOUT
 
