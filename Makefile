@@ -204,11 +204,13 @@ function-check: splits-sources fast-sources wide-sources deep-sources
 # CI
 
 # The tile is the main partition, so CI takes it through global placement
-# and proves that netlist equal to the RTL, in both grades. The top goes
-# through placement, which takes half a minute, so that its constraints are
-# judged on a layout. The wide derivative goes through placement as well,
-# with its floorplan checks, early sign-off and placed equivalence.
-ci: model-check docs-check scripts-check function-check tile-ci tile-fast-ci top-ci top-wide-ci
+# and proves that netlist equal to the RTL, in both grades. The wide and deep
+# derivatives go through placement, so that the top's constraints are judged
+# on a layout, with their floorplan checks, early sign-off and placed
+# equivalence. The deep top runs the released top's floorplan scripts on the
+# released array, so the released top's own placement step (top-ci) is left
+# to the sign-off sequence.
+ci: model-check docs-check scripts-check function-check tile-ci tile-fast-ci top-wide-ci top-deep-ci
 
 # The flat timing summary must name the worst path of each session's sorted
 # reports: a case with the right names passes, and one that names another
