@@ -43,6 +43,15 @@ export TILE_LANDING_UM = 3.040
 export EAST_BUMP_REACH = 1
 export SRAM_GRID_HALO_UM = 1
 
+# REPAIR
+
+# The released top repairs setup to 20 ps. Here the repair after global
+# routing rebuilt the syndrome valid's enable tree into a chain of six
+# buffers, and hold repair added a third buffer before a port register, so
+# that path went from +143.8 ps after the tree to -27.7 ps at global route
+# and +4.3 ps at sign-off. Setup is repaired to 40 ps at each stage.
+export SETUP_SLACK_MARGIN = 40
+
 # GLOBAL ROUTE
 
 # As in the fast grade and the wide top, the spine takes release 1.2's rule
