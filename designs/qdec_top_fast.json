@@ -60,7 +60,7 @@
       "workload": "+test=workload +seed=1 +period_ns=0.8",
       "stream": "+test=stream +seed=2 +period_ns=0.8",
       "repeat": "+test=repeat +seed=3 +period_ns=0.8",
-      "cases": "+test=cases +cases=basic,r2_backlog,r3_counts,r7_rounds,overflow,flush,multi +period_ns=0.8",
+      "cases": "+test=cases +cases=basic,r2_backlog,r3_counts,r7_rounds,overflow,flush,multi,full_windows +period_ns=0.8",
       "first_window": "+test=first_window +seed=5 +period_ns=0.8",
       "reset_sweep": "+test=reset_sweep +seed=6 +period_ns=0.8",
       "bist": "+test=bist +seed=7 +period_ns=0.8",

@@ -244,6 +244,32 @@ def multi(out):
     out.flush()
 
 
+@case
+def full_windows(out):
+    generator = random.Random(6463)
+    stab = [[0] * 8 for _ in range(8)]
+
+    def flip(patch, round_number, row, count):
+        for bit in shuffled(range(28), generator)[:count]:
+            stab[patch][row] ^= 1 << bit
+        out.row(patch, round_number, row, stab[patch][row])
+
+    out.note("eight events in every row of one round, so that every tile loads all 64 slots, closed by row 7")
+    out.win(1)
+    for row in range(8):
+        for patch in shuffled(range(8), generator):
+            flip(patch, 2000 + patch, row, 8)
+
+    out.note("the same on every patch, then the 65th event opens the next window at its own round")
+    out.win(4)
+    for row in range(8):
+        for patch in shuffled(range(8), generator):
+            flip(patch, 3000 + 2 * patch, row, 8)
+    for patch in shuffled(range(8), generator):
+        flip(patch, 3001 + 2 * patch, 0, 3)
+    out.flush()
+
+
 # GENERATION AND CHECK
 
 def write_case(name, directory):

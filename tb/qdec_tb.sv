@@ -1162,7 +1162,7 @@ module qdec_tb;
     item_t       list[$];
     int unsigned summary[5];
     int          count;
-    names = "basic,r2_backlog,r3_counts,r7_rounds,overflow,flush,multi";
+    names = "basic,r2_backlog,r3_counts,r7_rounds,overflow,flush,multi,full_windows";
     void'($value$plusargs("cases=%s", names));
     names = {names, ","};
     count = 0;
@@ -1450,6 +1450,33 @@ module qdec_tb;
     end
   endtask
 
+  // A stuck bit in each macro in turn, which must set that macro's failing bit alone (bit 0 for the previous-round
+  // memory, 1 to 8 for the banks). A clean run at the end must report none.
+  task automatic stuck_bit_sweep();
+    logic [31:0] result;
+    string       macro_path;
+    for (int macro = 0; macro < 9; macro++) begin
+      macro_path = (macro == 0) ? memory_instance : $sformatf("%s%0d]", bank_instance, macro - 1);
+      qdec_sram_fault_pkg::stuck_enable = 1'b1;
+      qdec_sram_fault_pkg::stuck_instance = macro_path;
+      qdec_sram_fault_pkg::stuck_address = pick(1) == 0 ? -1 : pick(macro == 0 ? 63 : 255);
+      qdec_sram_fault_pkg::stuck_bit = pick(macro == 0 ? 27 : 31);
+      qdec_sram_fault_pkg::stuck_value = pick(1);
+      run_bist(result);
+      qdec_sram_fault_pkg::stuck_enable = 1'b0;
+      if (!result[2] || result[24:16] != 9'(1 << macro)) begin
+        fail($sformatf("BIST_STATUS %h with bit %0d of %s stuck at %0d, address %0d, expected failing macros %b", result,
+                       qdec_sram_fault_pkg::stuck_bit, macro_path, qdec_sram_fault_pkg::stuck_value,
+                       qdec_sram_fault_pkg::stuck_address, 9'(1 << macro)));
+      end
+    end
+    run_bist(result);
+    if (result[2] || result[24:16] != 9'd0) begin
+      fail($sformatf("BIST_STATUS %h after a clean run that follows the stuck-bit sweep", result));
+    end
+    $display("FIGURE bist_macros_swept 9");
+  endtask
+
   task automatic test_bist();
     logic [31:0] result;
     int bank;
@@ -1505,6 +1532,9 @@ module qdec_tb;
     if (result[2] || result[24:16] != 9'd0) begin
       fail($sformatf("BIST_STATUS %h after a clean run", result));
     end
+
+    // Every macro's own compare
+    stuck_bit_sweep();
 
     // Decoding again from unknown windows and a cleared memory
     start_generator(3000);
@@ -1641,6 +1671,26 @@ module qdec_tb;
     wait_clear();
     read_expect(ADDR_WIN_ROUNDS, 32'd15);
     check_counters("after a core reset");
+
+    // Tile status restarts from zero with a core reset
+    for (int tile = 0; tile < PATCHES; tile++) begin
+      traffic_events(tile, 40000 + 20 * tile, 6 + tile);
+    end
+    push_flush();
+    run_items();
+    check_tiles("before a core reset");
+    for (int tile = 0; tile < PATCHES; tile++) begin
+      if (model.last_rounds[tile] == 0) begin
+        fail($sformatf("tile %0d matched no window before the core reset", tile));
+      end
+    end
+    core_reset_pulse();
+    wait_clear();
+    for (int tile = 0; tile < PATCHES; tile++) begin
+      read_expect(ADDR_TILE_STAT + 12'(4 * tile), 32'h0);
+      read_expect(ADDR_TILE_MAX + 12'(4 * tile), 32'h0);
+    end
+    check_tiles("after a core reset");
   endtask
 
   // TEST: RESETS
