@@ -67,3 +67,9 @@ simulate = poppy sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) -f 
 
 # $(call check_constraint_logs,synthesis log,flow log folder)
 check_constraint_logs = tools/check_logs.sh $(1) $(2)/1_synth.log
+
+# ARRAY GATE PROOF
+
+# $(call array_gate_proof,folder,sources)
+array_gate_proof = PLATFORM_DIR=$(PLATFORM_DIR) ARRAY_PROOF_THREADS=$(EQUIV_THREADS) ARRAY_PROOF_WALL_S=$(EQUIV_WALL_S) \
+  tools/array_gate_proof.sh $(1) $(2)
