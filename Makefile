@@ -167,6 +167,12 @@ tile-check-faults: $(TILE_RESULTS)/3_3_place_gp.odb
 
 tile-ci: tile-global-place tile-check tile-check-faults tile-equiv tile-early
 
+# The tile with the slot array's clock gate held enabled against the tile.
+# It gives no answer within the budget, and the target then fails.
+.PHONY: tile-array-gate
+tile-array-gate:
+	@$(call array_gate_proof,$(TILE_DIR)/array_gate,$(TILE_RTL))
+
 include flow/qdec_top/top.mk
 include flow/qdec_tile_fast/tile.mk
 include flow/qdec_top_fast/top.mk
