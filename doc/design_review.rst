@@ -234,3 +234,30 @@ wrong, ``moderate`` where a target or a later step would be missed.
        rows between the halos on its pin side, all banks in R0.
      - the wide top's floorplan check (column, orientation and gap of every
        bank) and placed timing of the SRAM class
+   * - D1
+     - The deep derivative's plan kept a 64-entry queue. It stops the
+       stream at about 60 windows (its 58th entry, with seven pushes
+       reserved, plus the readout's head register and active window), so
+       tiles 4 to 7 hold seven windows, not eight. With a deep enough queue
+       full windows stop at 72 (eight done regions and a ninth loaded in
+       each tile, the patch FIFO filling with the tenth). The released top
+       stops at about 11, not 16.
+     - serious
+     - The queue holds at least 77 entries, derived in the specification:
+       the released 16-entry register stage before a fakeram7_64x21, 80 in
+       all, with a head register read ahead.
+     - the reference model's stall tests, the ``stall`` run and the
+       ``bench_stall_windows`` goal (at least 64) of ``qdec_top_deep``'s
+       sign-off
+   * - D2
+     - The 5.51 um queue SRAM can sit between two M7 strap pairs (about 27%
+       of positions) and be fed through the core's M6 alone, as the
+       64x28 SRAM was in the first pass (2.21% against 1.4%). The 8.36 um
+       banks can miss a pair as well.
+     - moderate
+     - The queue SRAM stands on the M7 pair nearest to the first bank
+       column's middle, and each bank column moves east until a pair
+       crosses its banks a micron inside their edges.
+     - the deep top's floorplan check (an M7 strap of each rail across
+       every SRAM) with its ``bank_off_pair`` and ``queue_off_pair`` faults,
+       in CI, and sign-off's ir check

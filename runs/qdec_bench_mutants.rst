@@ -138,6 +138,13 @@ longest run (``reset_sweep``, 57,915 cycles) did not.
      - a window in every tile and a core reset
 
 ``bench_cases`` went from 7 to 8 and ``bench_bist_macros_swept`` (9) is new.
+``bench_bist_ready_cycles`` went from 2,633 to 2,634 in every 1.06 GHz
+configuration (the fast grade's stayed 2,634). The run prints it after each
+BIST run, and its last BIST run is now the sweep's closing clean run, whose
+start falls at another phase of ``pclk``. These figures of every released
+configuration were taken again with ``signoff run CONFIG --only
+design,bench`` and replace the old ones in runs/signoff.csv. The released
+layouts did not change.
 The eleven runs simulate 340 us instead of 307 us (11% more).
 Run one after the other on the sign-off builds, the eleven runs took
 23.6 s of CPU time instead of 20.3 s, and ``bist`` alone 3.2 s instead of

@@ -1,7 +1,8 @@
 name,figure,value
 qdec_tile,bench_bist_cycles,2652
-qdec_tile,bench_bist_ready_cycles,2633
-qdec_tile,bench_cases,7
+qdec_tile,bench_bist_macros_swept,9
+qdec_tile,bench_bist_ready_cycles,2634
+qdec_tile,bench_cases,8
 qdec_tile,bench_cut_writes_taken,4
 qdec_tile,bench_cycles,10301
 qdec_tile,bench_errors,0
@@ -35,8 +36,9 @@ qdec_tile,synth_cells,10313
 qdec_tile,timed_endpoints,13953
 qdec_tile,wire_length_um,61696.4
 qdec_tile_fast,bench_bist_cycles,2676
+qdec_tile_fast,bench_bist_macros_swept,9
 qdec_tile_fast,bench_bist_ready_cycles,2634
-qdec_tile_fast,bench_cases,7
+qdec_tile_fast,bench_cases,8
 qdec_tile_fast,bench_cut_writes_taken,4
 qdec_tile_fast,bench_cycles,10755
 qdec_tile_fast,bench_errors,0
@@ -74,8 +76,9 @@ qdec_tile_fast,synth_cells,10137
 qdec_tile_fast,timed_endpoints,13953
 qdec_tile_fast,wire_length_um,66098.6
 qdec_top,bench_bist_cycles,2652
-qdec_top,bench_bist_ready_cycles,2633
-qdec_top,bench_cases,7
+qdec_top,bench_bist_macros_swept,9
+qdec_top,bench_bist_ready_cycles,2634
+qdec_top,bench_cases,8
 qdec_top,bench_cut_writes_taken,4
 qdec_top,bench_cycles,10301
 qdec_top,bench_errors,0
@@ -110,8 +113,9 @@ qdec_top,synth_cells,14607
 qdec_top,timed_endpoints,21320
 qdec_top,wire_length_um,263705
 qdec_top-spine,bench_bist_cycles,2652
-qdec_top-spine,bench_bist_ready_cycles,2633
-qdec_top-spine,bench_cases,7
+qdec_top-spine,bench_bist_macros_swept,9
+qdec_top-spine,bench_bist_ready_cycles,2634
+qdec_top-spine,bench_cases,8
 qdec_top-spine,bench_cut_writes_taken,4
 qdec_top-spine,bench_cycles,10365
 qdec_top-spine,bench_errors,0
@@ -150,8 +154,9 @@ qdec_top-spine,synth_cells,14708
 qdec_top-spine,timed_endpoints,21485
 qdec_top-spine,wire_length_um,277716
 qdec_top-splits,bench_bist_cycles,2652
-qdec_top-splits,bench_bist_ready_cycles,2633
-qdec_top-splits,bench_cases,7
+qdec_top-splits,bench_bist_macros_swept,9
+qdec_top-splits,bench_bist_ready_cycles,2634
+qdec_top-splits,bench_cases,8
 qdec_top-splits,bench_cut_writes_taken,4
 qdec_top-splits,bench_cycles,10365
 qdec_top-splits,bench_errors,0
@@ -190,8 +195,9 @@ qdec_top-splits,synth_cells,14708
 qdec_top-splits,timed_endpoints,21485
 qdec_top-splits,wire_length_um,277667
 qdec_top_fast,bench_bist_cycles,2676
+qdec_top_fast,bench_bist_macros_swept,9
 qdec_top_fast,bench_bist_ready_cycles,2634
-qdec_top_fast,bench_cases,7
+qdec_top_fast,bench_cases,8
 qdec_top_fast,bench_cut_writes_taken,4
 qdec_top_fast,bench_cycles,10755
 qdec_top_fast,bench_errors,0
@@ -230,8 +236,9 @@ qdec_top_fast,synth_cells,15010
 qdec_top_fast,timed_endpoints,21485
 qdec_top_fast,wire_length_um,265701
 qdec_top_wide,bench_bist_cycles,2652
-qdec_top_wide,bench_bist_ready_cycles,2633
-qdec_top_wide,bench_cases,7
+qdec_top_wide,bench_bist_macros_swept,9
+qdec_top_wide,bench_bist_ready_cycles,2634
+qdec_top_wide,bench_cases,8
 qdec_top_wide,bench_cut_writes_taken,4
 qdec_top_wide,bench_cycles,10365
 qdec_top_wide,bench_errors,0
