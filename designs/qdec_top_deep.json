@@ -61,7 +61,7 @@
       "workload": "+test=workload +seed=1",
       "stream": "+test=stream +seed=2",
       "repeat": "+test=repeat +seed=3",
-      "cases": "+test=cases +cases=basic,r2_backlog,r3_counts,r7_rounds,overflow,flush,multi",
+      "cases": "+test=cases +cases=basic,r2_backlog,r3_counts,r7_rounds,overflow,flush,multi,full_windows",
       "first_window": "+test=first_window +seed=5",
       "reset_sweep": "+test=reset_sweep +seed=6",
       "bist": "+test=bist +seed=7",
