@@ -654,19 +654,24 @@ more. The derivative's capacity is specified for this case:
 - every window closes at its last round (rule 5) and holds more than eight
   events.
 
-Then exactly 72 windows close (``WINDOWS`` reads 72) before
-``syn_tready`` stays low. Each tile then holds eight matched windows and
-is loading a ninth, so ``TILES`` reads 0xFF00, and the patch FIFOs are
-full. While ``cor_tready`` is low, ``syn_tready`` stays low for good once
-it has been low for 200 cycles and ``TILES`` then shows no tile matching.
-Shorter stalls come only from a busy tile or a row of many events. When
+Then exactly 72 windows close (the port takes their closing rows, and
+``WINDOWS`` reads 72) before ``syn_tready`` stays low. Each tile then holds
+eight matched windows and is loading a ninth, so ``TILES`` reads 0xFF00,
+and the FIFO of the patch whose event stopped the stream is full. While
+``cor_tready`` is low, ``syn_tready`` stays low for good once it has been
+low for 200 cycles while a row is offered and a ``TILES`` read that follows
+shows no tile matching. Shorter stalls come only from a matching tile or
+from a tile that loads its events, one a cycle. When
 ``cor_tready`` rises, the correction stream carries every
 closed window in close order, exactly as the reference model gives it, and
 the stream resumes. The released top, with four regions and a 16-entry
-queue, stops after 13 windows in the same case.
+queue, stops in the same case after its port has taken the closing rows of
+14 windows, and its ``WINDOWS`` reads 13.
 
 Shorter windows stop the stream at the close queue instead, after more
-than 72 windows. Each tile then also holds eight matched windows, and the
+than 72 windows (80 with windows of 1 to 5 events at ``WIN_ROUNDS`` 1).
+``WINDOWS`` then stays one behind, because the last closing row waits in
+the port's register. Each tile then also holds eight matched windows, and the
 number depends on the window sizes, because windows of up to four pairs
 can leave through the readout's word buffer while ``cor_tready`` is low.
 In every case the queue never overflows and no event is lost.

@@ -859,32 +859,37 @@ entries, with 11 windows closed, where its regions and tiles could take
 64 - 7 + 1 = 58 entries and 60 windows, with tiles 0 to 3 holding eight
 windows and tiles 4 to 7 holding seven.
 
-=========================  =======  ====  =======  =====  ====  ==========
-Queue                      Regions  Head  Entries  Model  RTL   Stopped by
-=========================  =======  ====  =======  =====  ====  ==========
-released                   4        no    16       11     13    queue room
-64 entries                 8        yes   64       60     62    queue room
-derivative, long windows   8        yes   80       72     72    patch FIFO
-derivative, short windows  8        yes   80       76     83    queue room
-=========================  =======  ====  =======  =====  ====  ==========
+=========================  =======  ====  =======  =====  =============  ==========
+Queue                      Regions  Head  Entries  Model  Stall run      Stopped by
+=========================  =======  ====  =======  =====  =============  ==========
+released                   4        no    16       11     14 (13)        queue room
+64 entries                 8        yes   64       60     63 (62)        queue room
+derivative, long windows   8        yes   80       72     72 (72)        patch FIFO
+derivative, short windows  8        yes   80       76     80 (79)        queue room
+=========================  =======  ====  =======  =====  =============  ==========
 
-The model column comes from the reference model (``stall_windows`` in
-``model/qdec_model.py``), which streams one event a row and matches
-without delay. A window counts as closed there when its closing row is
-read, since the close queue push is decided then. The RTL column is a
-simulation of the patched RTL with ``cor_tready`` low from reset and all
-patches streaming rows of at most one event from round 0, ``WIN_ROUNDS``
-15. Long windows held 9 to 61 events, short ones 1 to 5, and the
-64-entry row is the derivative with its room set for 64 entries. In every
+A window counts as closed when the syndrome port has taken its closing
+row, since the close queue push is decided from that row. The model column
+comes from the reference model (``stall_windows`` in
+``model/qdec_model.py``), which streams one event a row and matches without
+delay. The stall run column is the bench's ``stall`` run, which streams
+windows of 9 to 32 events at ``WIN_ROUNDS`` 4 and then windows of 1 to 5
+events at ``WIN_ROUNDS`` 1, all eight patches in patch order with
+``cor_tready`` low. ``WINDOWS`` is in parentheses. The first two rows are
+the same run on copies of the RTL, the released 1.2 RTL and the derivative
+with its room set for 64 entries, and both fail it as they must. In every
 run the correction stream that followed equalled the model's, and the
 queue's assertion held.
 
 In the RTL the room is registered, and it counts a row's pushes about six
 cycles after the row is read. In patch order the closing rows follow each
-other, so two rows read before the room falls still close their windows,
-and with long windows a queue that stops by its room takes two windows
-more than the model. Short windows add those that leave through the word
-buffer. Where the FIFOs stop the stream, the figure is exact.
+other, so rows read before the room falls still close their windows, and a
+queue that stops by its room takes two or three windows more than the
+model. The last of those rows then waits in the port's register, and
+``WINDOWS`` stays one behind for as long as the stall lasts. Short windows
+add those that leave through the word buffer. Where the patch FIFO stops
+the stream, the figure is exact, and it is the one that the sign-off goal
+``bench_stall_windows`` (at least 64) reads.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -901,3 +906,75 @@ that macro's bit.
 
 The queue macro's contents are not kept across a reset or BIST. Its
 pointers are cleared with the readout, so the queue starts empty.
+
+Outline
+~~~~~~~
+
+The eight tiles stand as in the released top, two columns of four, all in
+R0 at the released pitches, and the west and north strips hold the same
+units. The east strip holds the collector, the readout, the queue SRAM and
+the sixteen banks. Each strip is sized from its units' area as in the
+released top.
+
+========================  ==============================================
+Item                      Derivation
+========================  ==============================================
+array                     62.1 + 73.728 = 135.828 um wide,
+                          65.34 + 3 x 77.22 = 297.0 um high
+west strip                8.7 um of logic (1,026.9 um2), the 14.63 um
+                          previous-round SRAM and its halos: 27.648 um,
+                          then 28.944 um to put the tiles' M7 landings on
+                          a track (below)
+east strip                9.5 um of logic (1,129.6 um2), four bank columns
+                          of 8.36 um, three 8.046 um pin-access gaps and
+                          the halos: 71.1 um, then 81.198 um to put the
+                          bank columns on M7 pairs (below)
+south strip               20 rows, 5.4 um
+north strip               a corridor as tall as the row channel, 11.88 um
+                          (its logic alone needs 7.4 um)
+core                      245.970 x 314.280 um
+die                       247.698 x 316.44 um, with 0.864 um and 1.08 um
+                          margins (goals 250 x 320 um)
+========================  ==============================================
+
+Banks and the queue SRAM
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Tile row r's four banks (banks 4r to 4r + 3, those of tiles 2r and
+2r + 1) stand side by side at the row's mid-height, bank j in column
+j mod 4 from the west, all in R0 with pins facing west. The first column
+faces the strip's logic, and each later column keeps a gap of at least 4 um
+of rows between the halos on its pin side, as in the wide top. The gaps
+hold the registers that drive and read the outer banks.
+
+Each bank column also stands on a VDD and VSS pair of M7 straps, a micron
+inside the banks' edges, so that the banks' own grids are fed from above.
+From the released top's place each column moves east until a pair fits,
+which moves the first column 4.0 um and widens the gaps from 8.046 um to
+10.054 to 10.108 um, 10.1 um in all. The columns stand at x = 183.168, 201.582, 220.050 and
+238.464 um.
+
+The queue SRAM (5.51 x 11.2 um) stands in the first bank column in R0,
+between tile rows 1 and 2 at the array's middle (x = 187.110 um,
+y = 149.376 um), with its pins facing the readout. It is narrower than the
+M7 pitch (9.216 um) and could sit between two pairs, as the previous-round
+SRAM of the first pass did (2.21% of drop against 1.4%), so its x puts the
+pair nearest to the column's middle across its middle. The floorplan check
+holds that every SRAM of the derivative has an M7 strap of each rail
+across it, and each bank's column, orientation and gap.
+
+The north strip holds the register file and a BIST controller with
+eighteen fail bits. At the released height (9.45 um) its wiring beside the
+column channel's mouth overflowed the global route by 53 tracks, so it is
+as tall as a row channel.
+
+Tile landings
+~~~~~~~~~~~~~
+
+The grid snaps its M7 straps to the M7 tracks (16 nm offset, 64 nm pitch),
+so where the array's origin falls between tracks decides where the straps
+land on each tile. The tile's own drop analysis feeds its M6 pins at
+3.040 um from its origin and every 9.216 um after. The released tops' origin
+gives exactly that. The derivative's wider west strip put it 16 nm off, so
+the array's origin moves east in steps of 0.432 um (the M5 pitch and the
+site) until the landing lies on a track, here by 1.296 um.

@@ -1,0 +1,89 @@
+Deep top: the stall run
+=======================
+
+The deep derivative must let every tile hold eight windows while the
+correction stream is stalled. Its bench (the released bench with
+``eco/splits_tb.patch`` and ``eco/deep_tb.patch``) has a twelfth run,
+``stall`` (``+test=stall +seed=12``), and sign-off's goal
+``bench_stall_windows`` (at least 64) reads its figure.
+
+The run
+-------
+
+After a core reset ``cor_tready`` stays low. All eight patches send rows in
+patch order, at most one event a row, at ``WIN_ROUNDS`` 4, so that every
+window holds 9 to 32 events and closes at its last round. The stream has
+stopped for good when ``syn_tready`` has been low for 200 cycles with a row
+offered and a ``TILES`` read that follows shows no tile matching (the rule
+of *Verbena-QDEC interface*, Deep derivative). The run then:
+
+- prints ``FIGURE stall_windows N``, where N counts the windows whose
+  closing row the port took, from the bench model, and fails unless N is
+  8 x (8 + 1) = 72,
+- checks that ``WINDOWS`` reads N, that ``TILES`` reads 0xFF00 and that a
+  BIST start is refused,
+- holds ``cor_tready`` low 1,000 cycles more and fails if ``syn_tready``
+  rises,
+- raises ``cor_tready`` and checks every pair against the bench model, then
+  the counters and an empty decoder.
+
+A second phase does the same with windows of 1 to 5 events at
+``WIN_ROUNDS`` 1, where the queue's room stops the stream. It must stop
+after more than 72 windows, and prints ``FIGURE stall_windows_short``.
+
+Results
+-------
+
+On the derivative's RTL all twelve runs passed, in 30.1 s one after another
+(stall 1.4 s). The stall run stopped at cycle 7,200 after 2,370 rows, with
+72 windows closed, ``TILES`` 0xFF00, and 1,749 pairs checked after the
+release. The short phase stopped at 80 windows. Sign-off's run of the
+derivative gave ``bench_stall_windows`` 72 against the goal of 64.
+
+The run was also made on copies of the RTL that must fail it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - design
+     - ``stall_windows``
+     - ``WINDOWS``
+     - short phase
+     - result
+   * - derivative
+     - 72
+     - 72
+     - 80
+     - passes
+   * - room set for a 64-entry queue
+     - 63
+     - 62
+     - 64
+     - fails (``TILES`` 0xC000, tiles 6 and 7 hold seven windows)
+   * - four regions a tile
+     - 40
+     - 40
+     - 48
+     - fails
+   * - released 1.2 RTL
+     - 14
+     - 13
+     - not run
+     - fails
+
+On each of them the correction stream after the release still matched the
+model, so they fail on capacity alone. Where the queue's room stops the
+stream, the last closing row waits in the port's register and ``WINDOWS``
+stays one behind.
+
+Not checked
+-----------
+
+- One seed of each phase. The rule for a stream stopped for good is
+  checked over 1,200 cycles, not proved.
+- The refused BIST start in the run is also refused for other reasons
+  (open windows, pairs in the banks), so it does not isolate a descriptor
+  in the queue SRAM.
+- A change that keeps the room on one cycle longer while a push is in the
+  push register lets four more rows in before the stop and passes the run,
+  since the seven reserved pushes absorb them.
