@@ -194,6 +194,49 @@ qdec_top-splits,setup_slack_ns,0.067025
 qdec_top-splits,synth_cells,14708
 qdec_top-splits,timed_endpoints,21485
 qdec_top-splits,wire_length_um,277667
+qdec_top_deep,bench_bist_cycles,2715
+qdec_top_deep,bench_bist_macros_swept,18
+qdec_top_deep,bench_bist_ready_cycles,2633
+qdec_top_deep,bench_cases,8
+qdec_top_deep,bench_cut_writes_taken,4
+qdec_top_deep,bench_cycles,10365
+qdec_top_deep,bench_errors,0
+qdec_top_deep,bench_first_windows,7
+qdec_top_deep,bench_ingest_rows_per_kcycle,492.7
+qdec_top_deep,bench_peak_end_ns,7253.2
+qdec_top_deep,bench_peak_start_ns,773.2
+qdec_top_deep,bench_repeat_transfers,2578
+qdec_top_deep,bench_round_cycles_max,132
+qdec_top_deep,bench_round_overhead_cycles,4
+qdec_top_deep,bench_slots,64
+qdec_top_deep,bench_split_sweep_cleared,10
+qdec_top_deep,bench_split_sweep_counted,5
+qdec_top_deep,bench_stall_windows,72
+qdec_top_deep,bench_stall_windows_short,80
+qdec_top_deep,bench_sweep_errors,40
+qdec_top_deep,bench_sweep_okay,148
+qdec_top_deep,bench_sweep_points,188
+qdec_top_deep,bench_window_dropped,65
+qdec_top_deep,bench_window_rows,1393
+qdec_top_deep,bench_window_splits,27
+qdec_top_deep,bench_window_windows,276
+qdec_top_deep,bench_workload_cycles,8004
+qdec_top_deep,bench_workload_pairs_per_kcycle,264.7
+qdec_top_deep,bench_workload_rows_per_kcycle,55.9
+qdec_top_deep,bench_workload_splits,40
+qdec_top_deep,cell_area_um2,3583.76
+qdec_top_deep,core_area_um2,77303.5
+qdec_top_deep,die_area_um2,78381.6
+qdec_top_deep,excepted_endpoints,180
+qdec_top_deep,exceptions,14
+qdec_top_deep,hold_slack_ns,0.009265
+qdec_top_deep,max_delays_ns,0.943
+qdec_top_deep,period_ns,0.943
+qdec_top_deep,power_mw,82.8716
+qdec_top_deep,setup_slack_ns,0.108987
+qdec_top_deep,synth_cells,17395
+qdec_top_deep,timed_endpoints,24505
+qdec_top_deep,wire_length_um,261407
 qdec_top_fast,bench_bist_cycles,2676
 qdec_top_fast,bench_bist_macros_swept,9
 qdec_top_fast,bench_bist_ready_cycles,2634
