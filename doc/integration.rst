@@ -496,6 +496,70 @@ corner, VDD where column and row add up to an even number. The pin order
 file of the wide views gives each pin's exact place. The scan ports stay on
 the south edge, each tile's chains below its column.
 
+The deep derivative
+-------------------
+
+``qdec_top_deep`` is release 1.2's block with a deeper pair store, for a
+chip whose qubit-control block can hold ``cor_tready`` low for long: with
+every patch streaming it lets each tile hold eight windows before
+``syn_tready`` stays low, where release 1.2 stops after about 11 windows in
+all. It is built around the released ``qdec_tile`` at 943 ps. Ports, pin
+edges and layers, clocks, resets, modes, port budgets and scan are those
+above, and it is placed in place of ``qdec_top``. Its views come from
+``make views-deep`` into ``build/views_deep``. What differs for the team
+that places it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``qdec_top``, release 1.2
+     - ``qdec_top_deep``
+   * - outline
+     - 196.398 x 313.47 um
+     - 247.698 x 316.44 um
+   * - west pins (M4)
+     - y 143.9 to 169.6, ``clk`` at 156.5
+     - y 145.4 to 171.1, ``clk`` at 158.0
+   * - east pins (M6)
+     - y 139.9 to 173.9
+     - y 141.3 to 175.6
+   * - north pins (M5)
+     - x 82.5 to 114.0
+     - x 108.1 to 139.6
+   * - south pins (M5)
+     - x 3.2 to 193.0
+     - x 3.5 to 244.2
+   * - bumps
+     - 12 VDD and 12 VSS, 4 columns by 6 rows
+     - 15 VDD and 15 VSS, 5 columns by 6 rows
+   * - SRAMs
+     - nine: one 64x28, eight 256x32
+     - eighteen: one 64x28, sixteen 256x32, one 64x21
+   * - peak-workload power
+     - 55.0 mW
+     - 82.9 mW (estimate, the SRAMs from their views)
+   * - drop at workload power, top's share
+     - 1.11% and 1.13%
+     - 1.39% and 1.32% (limit 1.4%)
+   * - ``ID``
+     - 0x51DC_0240
+     - 0x51DC_0340
+   * - BIST fail bits
+     - ``BIST_STATUS`` [24:16]
+     - ``BIST_STATUS`` [25:16] by tile store, ``BIST_FAIL`` [17:0] by macro
+
+The register map, the stall behaviour and the BIST of the derivative are in
+*Verbena-QDEC interface* (Deep derivative). Software tells the two tops
+apart by the version field of ``ID`` (3). The bumps stand on the same 50 um
+checkerboard from the block's lower-left corner, VDD where column and row
+add up to an even number, and the pin order file of the deep views gives
+each pin's exact place.
+
+The drop is close to its limit at the north-east bank (bank 15, 9.74 mV on
+VDD at x = 242.6 um), 18 um east of the last bump column, and rests on the
+SRAMs' view power.
+
 Open items
 ----------
 
