@@ -357,3 +357,47 @@ of the core.
      - 3 tracks on 3 gcell edges
      - 0
      - 3,331.1 um2 of cells (sign-off), 38,930.0 um2 with the macros (63.9%)
+   * - deep top, qdec_top_deep_trial, bank order and tile landings fixed
+       (build 3)
+     - global route
+     - +45.7 ps after the tree, +31.4 ps at global route
+     - 0
+     - not read
+     - 53 tracks on 51 gcell edges
+     - not routed
+     - not recorded
+   * - deep top, qdec_top_deep_trial, north strip as tall as a row channel
+       (build 4)
+     - sign-off without the bench (sdc failed on the queue SRAM's derate)
+     - +81.3 ps
+     - 0
+     - +5.0 ps
+     - 4 tracks on 2 gcell edges
+     - 0
+     - 3,591.3 um2 of cells (sign-off)
+   * - deep top, qdec_top_deep_trial, queue SRAM derated (build 5)
+     - sign-off slack only
+     - +14.5 ps
+     - 0
+     - +8.9 ps
+     - 4 tracks on 2 gcell edges
+     - not run
+     - not recorded
+   * - deep top, qdec_top_deep_floorplan, queue SRAM centred in the first
+       bank column (build 6)
+     - sign-off slack only
+     - +4.3 ps
+     - 0
+     - +10.2 ps
+     - 4 tracks on 2 gcell edges
+     - not run
+     - not recorded
+   * - deep top, qdec_top_deep_trial, setup repaired to 40 ps (build 7),
+       kept
+     - whole sign-off run, recorded
+     - +109.0 ps
+     - 0
+     - +9.3 ps
+     - 4 tracks on 2 gcell edges
+     - 0
+     - 3,583.8 um2 of cells (sign-off)
