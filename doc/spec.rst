@@ -978,3 +978,34 @@ land on each tile. The tile's own drop analysis feeds its M6 pins at
 gives exactly that. The derivative's wider west strip put it 16 nm off, so
 the array's origin moves east in steps of 0.432 um (the M5 pitch and the
 site) until the landing lies on a track, here by 1.296 um.
+
+Clock
+~~~~~
+
+The clock is the released top's: the root at the array's centre, the
+spine on release 1.2's rule from the first route, and a feed to each strip
+whose delay buffers bring the strip's registers, on average, to the tiles'
+arrival. The east strip's feed reaches the four bank columns through the
+leaf tree, and each SRAM's clock pin joins the leaf of its nearest
+register after the tree is built, so that the banks and the queue SRAM
+are clocked with the logic that reads and writes them. At SS the tile
+clock pins arrive at 188.6 to 191.4 ps (budget 240 ps), the deepest tile
+flop at 368.9 ps (590 ps), and the skew across the hierarchy is 48.7 ps
+(100 ps).
+
+Grid, bumps and IR drop
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid is the released top's, with the queue SRAM given the
+previous-round SRAM's macro grid and every SRAM under an M7 pair (above).
+The bumps stay a 50 um checkerboard from the die's lower-left corner, 15
+VDD and 15 VSS over five columns and six rows. The fifth column
+(x = 225 um) lies on the 247.7 um die, and the next (275 um) is more than
+half a pitch away, so the east strip does not reach for it.
+
+The sixteen banks raise the peak-workload power from 55.0 to 82.9 mW, most
+of it the SRAMs' view power. At workload power the top's share is 1.39% on
+VDD, at bank 15 in the north-east corner 18 um east of the last bump
+column, and 1.32% on VSS, against 1.4%. With the tile's own drop added at
+1.25 times power, the worst tile placement reads 0.91% against 3% (tile 7,
+VDD, runs/qdec_top_deep_ir_placements.rst).
