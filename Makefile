@@ -196,13 +196,30 @@ docs-check:
 	done
 	@echo "documents: $(words $(DOCUMENTS)) read without warnings"
 
+# The sign-off runs are independent, each in its own out folder, so they
+# run side by side: the top's and the tile's mutants, then the benches.
+FUNCTION_RUNS = function-top function-tile function-splits function-fast function-locks
+
+.PHONY: $(FUNCTION_RUNS)
+
 function-check: splits-sources fast-sources wide-sources deep-sources
 	signoff lock
+	$(MAKE) --no-print-directory -j3 $(FUNCTION_RUNS)
+
+function-top:
 	signoff run signoff/qdec_top.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/qdec_top_function
+
+function-tile:
 	signoff run signoff/qdec_tile.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/qdec_tile_function
+
+function-splits:
 	signoff run signoff/qdec_top-splits.toml --only lock,design,bench --out $(CI_DIR)/qdec_top_splits_function
-	signoff run signoff/qdec_top-spine.toml --only lock --out $(CI_DIR)/qdec_top_spine_lock
+
+function-fast:
 	signoff run signoff/qdec_top_fast.toml --only lock,design,bench --out $(CI_DIR)/qdec_top_fast_function
+
+function-locks:
+	signoff run signoff/qdec_top-spine.toml --only lock --out $(CI_DIR)/qdec_top_spine_lock
 	signoff run signoff/qdec_tile_fast.toml --only lock --out $(CI_DIR)/qdec_tile_fast_lock
 	signoff run signoff/qdec_top_wide.toml --only lock --out $(CI_DIR)/qdec_top_wide_lock
 	signoff run signoff/qdec_top_deep.toml --only lock --out $(CI_DIR)/qdec_top_deep_lock
