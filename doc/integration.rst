@@ -11,8 +11,9 @@ specified in *Verbena-QDEC interface* and the design in *Verbena-QDEC
 specification*. These notes give what the chip team needs to place, clock,
 power and test the block.
 
-These notes describe release 1.2, and the last section the 1.25 GHz grade
-of release 2.0. Release 1.1 added the ``SPLITS`` counter
+These notes describe release 1.2, and the last sections the 1.25 GHz
+grade of release 2.0, the wide derivative of release 3.0 and the deep
+derivative of release 4.0. Release 1.1 added the ``SPLITS`` counter
 to the routed top of release 1.0 by an ECO; release 1.2 changes only metal:
 the top's clock spine is routed again on M6 and M7 under a non-default rule
 (minimum width, double spacing), with the same netlist, cells and function
