@@ -1,3 +1,83 @@
+Release 4.0
+===========
+
+Release 4.0 is commit 78b7f57. A fresh clone of it, in a new folder with an
+empty build folder, ran ``make release``. It rebuilt the seven released
+configurations as for release 3.0, then the deep derivative
+``qdec_top_deep`` from its patched RTL to GDS around the released tile, and
+signed off all eight with the release bars. It then proved the fast, wide
+and deep final netlists equal to their RTL, ran the project's checks on
+the six tops and built the hand-off views of the 1.2 top, of the fast
+grade, of the wide top and of the deep top::
+
+  SIGNOFF PASS qdec_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+  SIGNOFF PASS qdec_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  SIGNOFF PASS qdec_top-splits: 31 passed; not applicable: antenna, rebuilt, faults
+  SIGNOFF PASS qdec_top-spine: 31 passed; not applicable: antenna, rebuilt, faults
+  SIGNOFF PASS qdec_tile_fast: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+  SIGNOFF PASS qdec_top_fast: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  SIGNOFF PASS qdec_top_wide: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  SIGNOFF PASS qdec_top_deep: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  views: 41 files, 0 faults
+  views: 41 files, 0 faults
+  views: 41 files, 0 faults
+  views: 41 files, 0 faults
+
+The eight reports carry ``"release": true`` and an empty list of checks
+not run. The record check passed at each level (38, 39, 43, 43, 42, 43, 43
+and 45 items against ``runs/signoff.csv``). The released configurations'
+figures are those of release 3.0 except the bench figures that the new
+bench gives (``bench_cases`` 8, ``bench_bist_macros_swept`` 9,
+``bench_bist_ready_cycles`` 2,634), which were recorded again before the
+release (runs/qdec_bench_mutants.rst). Their layouts did not change: the
+``2_floorplan.odb``, ``4_cts.odb``, ``5_1_grt.odb`` and ``6_final.odb`` of
+the 1.0 top, the fast top and the wide top are byte-identical to those of
+the release 3.0 run. ``signoff/pending`` is empty.
+
+The new bench catches the 1.0 top's BIST survivor, so ``qdec_top`` reads
+29 of 30 mutants, as the other tops do. The survivors are named in the
+README.
+
+The deep top gave the figures of its recorded run: setup +109.0 ps, hold
++9.3 ps (FF), 82.87 mW, drop 1.39% and 1.32%, die 247.698 x 316.44 um,
+``bench_stall_windows`` 72, mutants 28 of 30. ``make checks-deep`` passed: 0 scan mismatches on 40
+chains, no unknown control output after reset, flat setup +89.0 ps and hold
++8.5 ps, no SLVT, 0.91% worst drop per tile placement, the spine rule on 14
+of 14 nets and the floorplan check of the final layout.
+
+``make release`` ended with exit status 0 after 156.0 minutes on eight
+layout threads, against 119.4 for release 3.0. The deep top's flow, its
+sign-off run, its checks and its views took most of the difference. CI ran
+beside it twice, for 22 and then 12 minutes.
+
+CI
+--
+
+CI (``.ci/run`` in a fresh clone, empty HOME) passed in 21.6 minutes on
+78b7f57 beside the release run's layouts, with the function checks in
+sequence, and in 11.6 minutes on d509304 beside the release run's checks,
+with the function checks side by side. Release 4.0 changes CI in three
+ways:
+
+- It runs the deep top's lock check and takes the deep top through
+  placement with its floorplan check and its five fault cases, its early
+  sign-off and the equivalence proof of its placed netlist.
+- The released top's early sign-off left CI. The deep top's early
+  sign-off judges the same constraint files (the deep top's mode files
+  source the released ones and add a derate for the queue SRAM) on the
+  released array and strips, so CI still judges those constraints on a
+  placed layout. The released top still goes through placement in CI for
+  its floorplan check and faults, and the whole sign-off of every release
+  runs its early checks again.
+- The function checks (the released top's and tile's benches, coverage and
+  mutants, and the 1.1 and fast benches) run side by side. The new bench
+  made the top's and tile's mutation runs longer, and in sequence CI took
+  21.6 minutes beside the release run.
+
+Later commits add records, documents, the tools' notes and excerpts, and
+CI's step list (the released top's placement check kept, the function
+checks side by side). No built result depends on them.
+
 Release 3.0
 ===========
 
