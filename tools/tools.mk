@@ -73,3 +73,9 @@ check_constraint_logs = tools/check_logs.sh $(1) $(2)/1_synth.log
 # $(call array_gate_proof,folder,sources)
 array_gate_proof = PLATFORM_DIR=$(PLATFORM_DIR) ARRAY_PROOF_THREADS=$(EQUIV_THREADS) ARRAY_PROOF_WALL_S=$(EQUIV_WALL_S) \
   tools/array_gate_proof.sh $(1) $(2)
+
+# EQUIVALENCE ACROSS RELEASES
+
+# $(call release_equivalence,top,folder,netlist,reference sources,macro libraries)
+release_equivalence = EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL_S=$(EQUIV_WALL_S) CELL_LIBS='$(CELL_LIBS)' \
+  EQUIV_MACRO_LIBS='$(5)' tools/equiv_rtl.sh $(1) $(2) $(3) $(4)
