@@ -881,8 +881,10 @@ with its room set for 64 entries, and both fail it as they must. In every
 run the correction stream that followed equalled the model's, and the
 queue's assertion held.
 
-In the RTL the room is registered, and it counts a row's pushes about six
-cycles after the row is read. In patch order the closing rows follow each
+In the RTL the room is registered. Rows are read every second cycle at
+most, and the room counts a row's first push from the sixth cycle after
+its read and a second push from the seventh, so the next two rows are read
+without it. In patch order the closing rows follow each
 other, so rows read before the room falls still close their windows, and a
 queue that stops by its room takes two or three windows more than the
 model. The last of those rows then waits in the port's register, and
@@ -890,6 +892,12 @@ model. The last of those rows then waits in the port's register, and
 add those that leave through the word buffer. Where the patch FIFO stops
 the stream, the figure is exact, and it is the one that the sign-off goal
 ``bench_stall_windows`` (at least 64) reads.
+
+The run's third phase sends one event a window at ``WIN_ROUNDS`` 1, so
+the first five windows leave their pair through the word buffer and seven
+descriptors are out of the queue's count. The room then falls six cycles
+after the 81st closing row is read, and the port takes exactly 700 rows
+(``FIGURE stall_rows``, as ``stall_rows`` in the reference model gives).
 
 Memory BIST
 ~~~~~~~~~~~

@@ -243,7 +243,7 @@
          continue;
        end
        read_register(address, original);
-@@ -2018,6 +2061,158 @@
+@@ -2018,6 +2061,173 @@
      $display("FIGURE window_dropped %0d", model.dropped);
    endtask
  
@@ -251,6 +251,7 @@
 +  localparam int REGIONS = 8;                              // window regions per tile
 +  localparam int STALL_WINDOWS = PATCHES * (REGIONS + 1);  // eight matched windows and a ninth loaded in every tile
 +  localparam int STALL_EVENTS = 9;                         // fewest events in a window, one more than a patch FIFO holds
++  localparam int STALL_ROWS = 700;                         // rows taken with one event a window, from the model
 +  localparam int STALL_LOW_CYCLES = 200;                   // low this long with no tile matching, syn_tready stays low
 +  localparam int STALL_HOLD_CYCLES = 1000;
 +
@@ -307,7 +308,7 @@
 +  // Streams windows with cor_tready low from a core reset on. The stream has stopped for good once it has been low
 +  // long enough with no tile matching, and closed gives the windows closed by the rows taken until then.
 +  task automatic stall_stream(int windows, int rounds, int fewest, int most, output bit stopped, output int closed,
-+                              output logic [31:0] tiles);
++                              output int rows, output logic [31:0] tiles);
 +    int unsigned taken;
 +    longint      stop_cycle;
 +    ready_mode = READY_LOW;
@@ -320,12 +321,14 @@
 +    start_items();
 +    stopped = 1'b0;
 +    closed = 0;
++    rows = 0;
 +    tiles = '0;
 +    while (!stopped && source_go) begin
 +      @(posedge clk);
 +      if (ready_low_run >= STALL_LOW_CYCLES) begin
 +        taken = rows_sent;
 +        closed = int'(model.windows);
++        rows = int'(model.rows);
 +        read_register(ADDR_TILES, tiles);
 +        stopped = tiles[7:0] == 8'd0 && rows_sent == taken;
 +      end
@@ -337,7 +340,7 @@
 +      stop_cycle = cycle - longint'(ready_low_run);
 +      stall_watch = 1'b1;
 +      $display("stall: syn_tready low from cycle %0d with %0d rows and %0d windows taken, TILES %h",
-+               stop_cycle, taken, closed, tiles);
++               stop_cycle, rows, closed, tiles);
 +    end
 +  endtask
 +
@@ -364,6 +367,7 @@
 +  task automatic test_stall();
 +    int          rounds;
 +    int          closed;
++    int          rows;
 +    bit          stopped;
 +    logic [31:0] tiles;
 +    logic [31:0] value;
@@ -371,7 +375,7 @@
 +    void'($value$plusargs("rounds=%d", rounds));
 +
 +    // Long windows: every tile holds eight matched windows and loads a ninth, and the patch FIFOs stop the stream.
-+    stall_stream(REGIONS + 4, rounds, STALL_EVENTS, slots, stopped, closed, tiles);
++    stall_stream(REGIONS + 4, rounds, STALL_EVENTS, slots, stopped, closed, rows, tiles);
 +    if (stopped) begin
 +      $display("FIGURE stall_windows %0d", closed);
 +      if (closed != STALL_WINDOWS) begin
@@ -386,7 +390,7 @@
 +    stall_release("long windows");
 +
 +    // Short windows: more close in the FIFOs, and the close queue's room stops the stream.
-+    stall_stream(2 * REGIONS, 1, 1, 5, stopped, closed, tiles);
++    stall_stream(2 * REGIONS, 1, 1, 5, stopped, closed, rows, tiles);
 +    if (stopped) begin
 +      read_register(ADDR_WINDOWS, value);
 +      $display("FIGURE stall_windows_short %0d", closed);
@@ -397,12 +401,23 @@
 +      end
 +    end
 +    stall_release("short windows");
++
++    // One event a window: five windows leave through the word buffer, seven descriptors are out of the queue, and the
++    // room stops the stream at the row that the model gives. A room that counts a push one cycle late takes a row more.
++    stall_stream(2 * REGIONS, 1, 1, 1, stopped, closed, rows, tiles);
++    if (stopped) begin
++      $display("FIGURE stall_rows %0d", rows);
++      if (rows != STALL_ROWS) begin
++        fail($sformatf("%0d rows taken before the syndrome stream stopped, expected %0d", rows, STALL_ROWS));
++      end
++    end
++    stall_release("single events");
 +  endtask
 +
    // MAIN
    initial begin
      void'($value$plusargs("test=%s", test_name));
-@@ -2039,6 +2234,7 @@
+@@ -2039,6 +2249,7 @@
        "registers": test_registers();
        "resets": test_resets();
        "windows": test_windows();

@@ -225,6 +225,7 @@ class PairStore:
     head_register: bool     # next descriptor read ahead of the readout
     fifo_depth: int = 8     # items per patch FIFO
     reserved: int = 7       # pushes that a row read now may still make
+    held_pairs: int = 5     # word buffer and output register
 
 
 RELEASED_STORE = PairStore(regions=4, queue_depth=16, head_register=False)
@@ -309,6 +310,87 @@ def queue_depth_needed(store, window_events):
         raise ValueError("short windows close in the FIFO: the queue's room bounds them")
     readout = 2 if store.head_register else 1
     return PATCHES * (store.regions + 1) - readout + store.reserved
+
+
+# ROWS TAKEN BEFORE THE STOP
+
+ROW_CYCLES = 2              # a row of up to two events
+PUSH_COUNTED = 6            # cycles from a row's read until the room counts its first push
+
+
+# The stall run's items, windows of the given rounds in every patch and
+# patch order from round 0, and a flush. place(window, patch) gives the
+# window's events as (round, row, bit), at most one a row.
+def stall_items(windows, rounds, place):
+    items = [("win", rounds)]
+    stab = [[0] * ROWS for _ in range(PATCHES)]
+    for window in range(windows):
+        marked = {}
+        for patch in range(PATCHES):
+            for round_number, row, bit in place(window, patch):
+                marked[patch, round_number, row] = 1 << bit
+        for round_number in range(rounds):
+            for row in range(ROWS):
+                for patch in range(PATCHES):
+                    stab[patch][row] ^= marked.get((patch, round_number, row), 0)
+                    items.append(("row", patch, window * rounds + round_number, row, stab[patch][row]))
+    items.append(("flush",))
+    return items
+
+
+# Rows that the syndrome port takes with cor_tready low from an empty decoder
+# before it stops for good, where the close queue's room stops the stream.
+# Rows are read every ROW_CYCLES while the room is set, and the port takes
+# one more, which waits in its register. By the stop the readout holds the
+# head register, its active window and every earlier window whose pairs fit
+# into the held pairs, because short windows match long before the queue
+# fills. counted_after is the RTL's delay from a read to the room.
+def stall_rows(store, items, counted_after=PUSH_COUNTED):
+    if not store.head_register:
+        raise ValueError("the row timing is that of the queue with a head register")
+
+    # Pushes of every row, and the windows in close order
+    decoder = Decoder()
+    pushes = []
+    for item in items:
+        if item[0] == "win" and not pushes:
+            decoder.write_win_rounds(item[1])
+            continue
+        if item[0] == "flush":
+            break
+        if item[0] != "row":
+            raise ValueError(f"WIN_ROUNDS written between rows: {item!r}")
+        if bin(item[4] ^ decoder.previous[item[1]][item[3]]).count("1") > ROW_CYCLES:
+            raise ValueError("a row of more than two events holds the encoder longer")
+        before = len(decoder.closed)
+        decoder.row(*item[1:])
+        pushes.append(len(decoder.closed) - before)
+
+    # A close marker takes a FIFO entry of its own
+    longest = max((len(window.events) for window in decoder.closed), default=0)
+    if stall_windows(store, longest + 1).cause != "queue":
+        raise ValueError("windows this long stop the stream at the patch FIFOs")
+
+    # Descriptors taken out of the queue's count
+    taken = 2
+    held = store.held_pairs
+    for window in decoder.closed:
+        if len(window.pairs) > held:
+            break
+        held -= len(window.pairs)
+        taken += 1
+
+    # Row reads while the room register is set
+    limit = store.queue_depth - store.reserved
+    for index in range(len(pushes)):
+        cycle = ROW_CYCLES * index
+        counted = 0
+        for earlier in range(index):
+            since = cycle - ROW_CYCLES * earlier - counted_after + 1
+            counted += min(pushes[earlier], max(0, since))
+        if counted - taken > limit:
+            return index + 1
+    raise ValueError("the stream never stopped: give more windows")
 
 
 # CASE FILES

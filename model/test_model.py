@@ -1,13 +1,14 @@
 #!/usr/bin/env python3
 import pathlib
+import random
 import sys
 import traceback
 
 sys.dont_write_bytecode = True
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
-from qdec_model import (BOUNDARY, DEEP_STORE, RELEASED_STORE, Decoder, Event, PairStore,  # noqa: E402
-                        match, parse_line, queue_depth_needed, run, stall_windows)
+from qdec_model import (BOUNDARY, DEEP_STORE, RELEASED_STORE, ROWS, Decoder, Event, PairStore,  # noqa: E402
+                        match, parse_line, queue_depth_needed, run, stall_items, stall_rows, stall_windows)
 
 X, Z = 0, 1
 
@@ -289,6 +290,46 @@ def test_stall_needs_enough_windows():
     except ValueError:
         return
     raise AssertionError("reported a stop that the stream never reached")
+
+
+# ROWS TAKEN BEFORE THE STOP
+
+def test_stall_rows_one_event_a_window():
+    items = stall_items(16, 1, lambda window, patch: [(0, 0, 0)])
+    assert stall_rows(DEEP_STORE, items) == 700
+
+    # The stall run places its events at random
+    generator = random.Random(12)
+    placed = stall_items(16, 1, lambda window, patch: [(0, generator.randrange(ROWS), generator.randrange(28))])
+    assert stall_rows(DEEP_STORE, placed) == 700
+
+
+def test_stall_rows_late_room():
+    items = stall_items(16, 1, lambda window, patch: [(0, 7, 20)])
+    assert stall_rows(DEEP_STORE, items, counted_after=7) == 701
+
+
+def test_stall_rows_readout_holds_three():
+    # Five boundary pairs a window: one window leaves, and the room falls four closing rows earlier
+    items = stall_items(16, 1, lambda window, patch: [(0, row, 0) for row in range(5)])
+    assert stall_rows(DEEP_STORE, items) == 640
+
+
+def test_stall_rows_refused():
+    one = stall_items(16, 1, lambda window, patch: [(0, 0, 0)])
+    cases = [
+        (DEEP_STORE, stall_items(4, 1, lambda window, patch: [(0, 0, 0)])),
+        (DEEP_STORE, stall_items(16, 2, lambda window, patch: [(0, row, 3) for row in range(8)] + [(1, 0, 3)])),
+        (DEEP_STORE, one[:1] + [("row", 0, 0, 0, 0b111)] + one[1:]),
+        (DEEP_STORE, one[:200] + [("win", 2)] + one[200:]),
+        (RELEASED_STORE, one),
+    ]
+    for store, items in cases:
+        try:
+            stall_rows(store, items)
+        except ValueError:
+            continue
+        raise AssertionError(f"gave a row count for {items[:3]!r}")
 
 
 # CASE FILE SYNTAX

@@ -31,6 +31,14 @@ A second phase does the same with windows of 1 to 5 events at
 ``WIN_ROUNDS`` 1, where the queue's room stops the stream. It must stop
 after more than 72 windows, and prints ``FIGURE stall_windows_short``.
 
+A third phase sends one event a window at ``WIN_ROUNDS`` 1. The first five
+windows leave their pair through the word buffer, so seven descriptors are
+out of the queue's count, and the room stops the stream at a fixed row. The
+run prints ``FIGURE stall_rows N``, the rows that the port took in the
+phase, and fails unless N is 700, the figure that ``stall_rows`` in
+``model/qdec_model.py`` gives. The event's row and bit are random and do
+not move the stop.
+
 Results
 -------
 
@@ -39,6 +47,20 @@ On the derivative's RTL all twelve runs passed, in 30.1 s one after another
 72 windows closed, ``TILES`` 0xFF00, and 1,749 pairs checked after the
 release. The short phase stopped at 80 windows. Sign-off's run of the
 derivative gave ``bench_stall_windows`` 72 against the goal of 64.
+
+With the third phase, sign-off's design and bench groups passed on the
+derivative's RTL, the twelve runs in 34.9 s one after another (stall
+2.1 s), and sign-off read ``bench_stall_rows`` 700::
+
+  stall: syn_tready low from cycle 15560 with 640 rows and 80 windows taken, TILES 0000ff00
+  FIGURE stall_windows_short 80
+  stall: syn_tready low from cycle 21669 with 700 rows and 84 windows taken, TILES 0000ff00
+  FIGURE stall_rows 700
+
+The short phase agrees with the same rule. Its first two windows have one
+and five pairs, so three descriptors are out of the count, and the model
+gives 640 rows for that case. Its figure is not checked, because its pair
+counts come from the bench's random numbers.
 
 The run was also made on copies of the RTL that must fail it:
 
@@ -76,6 +98,33 @@ model, so they fail on capacity alone. Where the queue's room stops the
 stream, the last closing row waits in the port's register and ``WINDOWS``
 stays one behind.
 
+A copy of the RTL whose room ignores a descriptor in the push register
+(``qdec_readout.sv``, the room compared with 73 in every cycle) passed the
+run before the third phase. It counts each push one cycle late, so every
+stop by the queue's room takes one row more. The third phase now fails on
+it, and sign-off's bench group fails at the stall run alone::
+
+  BENCH FAIL at 20694.217 ns: 701 rows taken before the syndrome stream stopped, expected 700
+
+.. list-table::
+   :header-rows: 1
+
+   * - design
+     - short phase rows
+     - ``stall_rows``
+     - before
+     - after
+   * - derivative
+     - 640
+     - 700
+     - passes
+     - passes
+   * - room ignores the push register
+     - 641
+     - 701
+     - passes
+     - fails
+
 Not checked
 -----------
 
@@ -84,6 +133,9 @@ Not checked
 - The refused BIST start in the run is also refused for other reasons
   (open windows, pairs in the banks), so it does not isolate a descriptor
   in the queue SRAM.
-- A change that keeps the room on one cycle longer while a push is in the
-  push register lets four more rows in before the stop and passes the run,
-  since the seven reserved pushes absorb them.
+- The row figure is checked for one workload, one event a window, in
+  which the readout's share of descriptors is fixed. The long and short
+  phases print their rows but do not check them.
+- The third phase has not been run on the netlists, and the mutant runs
+  of sign-off have not been repeated.
+- The bench's twelve runs take 34.9 s of the 40 s that sign-off allows.
