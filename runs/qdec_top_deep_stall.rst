@@ -125,6 +125,20 @@ it, and sign-off's bench group fails at the stall run alone::
      - passes
      - fails
 
+Sign-off
+--------
+
+The whole deep sign-off was run again on the unchanged layout
+(``signoff run signoff/qdec_top_deep.toml``, 15.3 minutes). Every check
+passed but the record, which listed ``bench_stall_rows`` as a figure not
+yet in ``runs/signoff.csv``. The gate-level simulation of the final netlist
+passed its 24 items, so the third phase also holds on the netlist. The
+mutation run caught 29 of 30 mutants (96.7%, 28 before). The queue room
+mutant is caught, and the one survivor is the tile's ``pair_last`` reset,
+as in every top. The figure was then written with ``signoff run
+signoff/qdec_top_deep.toml --only design,bench --record``, which added
+only the row ``qdec_top_deep,bench_stall_rows,700``.
+
 Not checked
 -----------
 
@@ -136,6 +150,6 @@ Not checked
 - The row figure is checked for one workload, one event a window, in
   which the readout's share of descriptors is fixed. The long and short
   phases print their rows but do not check them.
-- The third phase has not been run on the netlists, and the mutant runs
-  of sign-off have not been repeated.
-- The bench's twelve runs take 34.9 s of the 40 s that sign-off allows.
+- The bench's twelve runs took 41 s in the sign-off run below, over the
+  40 s at which sign-off notes that gate-level simulation and mutants
+  slow down.

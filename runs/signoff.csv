@@ -211,6 +211,7 @@ qdec_top_deep,bench_round_overhead_cycles,4
 qdec_top_deep,bench_slots,64
 qdec_top_deep,bench_split_sweep_cleared,10
 qdec_top_deep,bench_split_sweep_counted,5
+qdec_top_deep,bench_stall_rows,700
 qdec_top_deep,bench_stall_windows,72
 qdec_top_deep,bench_stall_windows_short,80
 qdec_top_deep,bench_sweep_errors,40
