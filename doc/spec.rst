@@ -1017,3 +1017,423 @@ VDD, at bank 15 in the north-east corner 18 um east of the last bump
 column, and 1.32% on VSS, against 1.4%. With the tile's own drop added at
 1.25 times power, the worst tile placement reads 0.91% against 3% (tile 7,
 VDD, runs/qdec_top_deep_ir_placements.rst).
+
+Clock-gated derivative (release 5.0)
+------------------------------------
+
+Release 5.0 adds ``qdec_top_lp``, release 1.2's top with the clocks of its
+register groups gated. The released top clocks its 4,036 registers in every
+cycle, and 2,978 of them hold their value through a feedback multiplexer in
+most cycles (release 1.2's synthesis), while each draws about as much power
+as a register that changes. The derivative gives every group of registers
+that loads under one condition a clock gate, which opens only in the cycles
+in which release 1.2's registers take a new value.
+
+The function is release 1.2's cycle for cycle. Every output bit, every APB
+response and every counter is what release 1.2 gives for the same stimulus
+in the same cycle, and ``ID`` reads as in release 1.2. Ports, pins,
+outline, floorplan, grid, clocks, modes and budgets are release 1.2's. The
+tile is the released hard macro, and the SRAMs and the clock spine keep
+their clocks. The RTL is release 1.2's (the frozen sources with the 1.1
+patches) with ``eco/lp_rtl.patch`` on top. The patch changes the FIFO, the
+distributor, the readout, the collector, the extractor and its event
+encoder, the register file, the BIST controller, the APB bridge and the
+top, and the top's synthesis reads ``qdec_clock_gate`` as well.
+
+Gating
+~~~~~~
+
+A gate's enable is true in every cycle in which release 1.2's registers of
+its group do not hold their value:
+
+- the load itself,
+- every synchronous clear (the end of BIST, a flush, a ``CLEAR`` write, a
+  window restart), and
+- the reset that resets the registers, which is ``core_rst`` in the
+  register file and the BIST controller and the unit's own reset copy in
+  the datapath. A BIST start and a running BIST assert the copies, so the
+  end of BIST reaches the gates through them.
+
+Registers without a reset or a clear have their load alone. The enable is
+a combinational function of the registers and inputs that make up release
+1.2's condition, and no state is added. A registered or pre-decoded enable
+is not used, because it opens a gate one cycle late. In a patch FIFO, for
+example, the second event of a row arrives in the cycle after the first,
+and would land in an entry whose gate is still closed. With the gates read
+as load enables, the derivative's registers are therefore release 1.2's,
+name for name, and in ``func`` mode each gate rises exactly in the cycles in
+which release 1.2's registers of its group do not hold.
+
+Where the enable is the load condition, the registers are written on the
+gated clock without a condition, and synthesis drops their feedback
+multiplexers. Where one gate serves several conditions, release 1.2's
+next-value logic stays behind it. These are the collector's four counts of
+a bank (the region select), its region pointers and done bits, the
+encoder's mask (load or shift), and the clears of the counters and of the
+longest round lengths.
+
+Each gate is a ``qdec_clock_gate`` named ``u_gate_<group>`` in the module
+that holds its group, and its clock is ``<group>_clk``. Its drive follows
+its fan-out: x2 up to 16 registers, x3 up to 32, x4 up to 64 and x5 above.
+
+Gating table
+~~~~~~~~~~~~
+
+The shares below are the cycles in which release 1.2's condition is true,
+counted in release 1.2's RTL on the workload run (``+test=workload
++seed=1``, in the simulator). Run is the share over the whole run (10,365
+cycles of ``clk``), and peak the share over the run's peak window (773.2 to
+7,253.2 ns, 6,872 cycles), which the power check reads. The ``pclk``
+groups count ``pclk`` cycles (978 and 648). Where a group has several gates,
+the share is their mean. Registers are those that release 1.2's synthesis
+keeps, and the saving is derived under Power.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 9 27 7 7 8 12
+
+   * - Gates
+     - Registers
+     - Enable
+     - Run (%)
+     - Peak (%)
+     - Saving (uW)
+     - Gated
+   * - ``u_distributor.g_patch[k].u_fifo.g_entry[e].u_gate_entry``
+     - 64 x 15
+     - ``push``, write pointer = e
+     - 0.46
+     - 0.57
+     - 1,222
+     - yes
+   * - ``u_distributor.g_patch[k].u_gate_event`` (``evt_data``)
+     - 8 x 12
+     - ``send_event[k]``
+     - 3.70
+     - 4.66
+     - 117
+     - yes
+   * - ``u_readout.u_queue.g_entry[e].u_gate_entry``
+     - 16 x 19
+     - ``push``, write pointer = e
+     - 0.03
+     - 0.04
+     - 389
+     - yes
+   * - ``u_readout.u_words.g_entry[e].u_gate_entry``
+     - 4 x 45
+     - ``push``, write pointer = e
+     - 5.11
+     - 6.42
+     - 216
+     - yes
+   * - ``u_readout.u_gate_window`` (``window_patch``, ``window_base``)
+     - 19
+     - ``queue_pop``
+     - 0.46
+     - 0.58
+     - 24
+     - yes
+   * - ``u_readout.u_gate_fetch`` (``fetch_last``, ``fetch_patch``,
+       ``fetch_base``)
+     - 20
+     - ``read_grant``
+     - 20.44
+     - 25.67
+     - 19
+     - yes
+   * - ``u_collector.g_bank[k].u_gate_count`` (``count[k]``)
+     - 8 x 28
+     - ``window_done[k]``
+     - 0.06
+     - 0.08
+     - 287
+     - yes
+   * - ``u_collector.g_bank[k].u_gate_region`` (``fill_count``,
+       ``fill_region``, ``head_region``, ``done``)
+     - 8 x 15
+     - ``rst``, ``write_valid[k]``, ``window_done[k]``,
+       ``release_here[k]``
+     - 2.84
+     - 3.87
+     - 148
+     - yes
+   * - ``u_extractor.u_gate_port`` (``port_*``)
+     - 55
+     - ``accept``
+     - 3.70
+     - 4.50
+     - 67
+     - yes
+   * - ``u_extractor.u_gate_write`` (``write_*``)
+     - 55
+     - ``issue``
+     - 3.70
+     - 4.51
+     - 67
+     - yes
+   * - ``u_extractor.u_gate_row`` (``row_mask`` to ``row_limit``)
+     - 91
+     - ``keep_row``
+     - 3.70
+     - 4.51
+     - 111
+     - yes
+   * - ``u_extractor.g_window[p].u_gate_window`` (``window_base[p]``,
+       ``window_count[p]``)
+     - 8 x 23
+     - ``row_fresh``, ``row_patch`` = p, not ``rst``
+     - 0.46
+     - 0.56
+     - 234
+     - yes
+   * - ``u_extractor.u_gate_close`` (``row_push_patch``, ``first_base``,
+       ``second_base``)
+     - 35
+     - ``row_fresh``
+     - 3.70
+     - 4.51
+     - 43
+     - yes
+   * - ``u_extractor.u_encoder.u_gate_row`` (``patch`` to ``marker``)
+     - 20
+     - ``load``, ``load_ready``
+     - 3.78
+     - 4.64
+     - 24
+     - yes
+   * - ``u_extractor.u_encoder.u_gate_mask`` (``mask``, ``close_first``,
+       ``index``, ``overflowed``)
+     - 35
+     - ``load`` and ``load_ready``, or ``emit``
+     - 29.73
+     - 36.44
+     - 29
+     - yes
+   * - ``u_extractor.u_encoder.u_gate_item`` (``item_patch``,
+       ``item_data``)
+     - 18
+     - ``emit``
+     - 29.72
+     - 36.42
+     - 15
+     - yes
+   * - ``u_regs.g_counter[i].u_gate_counter`` (``count[i]``)
+     - 6 x 32
+     - ``rst``, ``clear``, ``count_step[i]``
+     - 9.28
+     - 11.25 (``EVENTS`` 36.3)
+     - 218
+     - yes
+   * - ``u_regs.g_tile[k].u_gate_tile_max``
+     - 8 x 8
+     - ``rst``, ``clear``, tile matching and its round length above
+       ``tile_max[k]``
+     - 0.18
+     - 0.01
+     - 82
+     - yes
+   * - ``u_bist.u_gate_sequencer`` (``active``, ``element``, ``step``,
+       ``second``)
+     - 13
+     - ``rst``, ``start``, ``active``
+     - 0.17
+     - 0.00
+     - 17
+     - yes
+   * - ``u_bridge.u_gate_transfer`` (``apb_write``, ``apb_addr``,
+       ``apb_wdata``), on ``pclk``
+     - 18
+     - ``setup_phase``
+     - 16.16
+     - 16.67
+     - 2
+     - yes
+   * - ``u_bridge.u_gate_response`` (``apb_prdata``, ``apb_error``), on
+       ``pclk``
+     - 33
+     - ``take_response``
+     - 16.16
+     - 16.67
+     - 3
+     - yes
+   * - ``u_bridge.u_gate_request`` (``req_write``, ``req_addr``,
+       ``req_wdata``)
+     - 18
+     - ``open_request``
+     - 1.52
+     - 1.57
+     - 23
+     - yes
+   * - ``u_bridge.u_gate_hold`` (``hold_rdata``, ``hold_error``)
+     - 33
+     - ``respond``
+     - 1.52
+     - 1.57
+     - 42
+     - yes
+   * - readout output register (``out_*``)
+     - 55
+     - ``out_load``
+     - 99.98
+     - 100.00
+     - 0
+     - no, loads in every cycle while ``cor_tready`` is high
+   * - readout read index (``index``)
+     - 7
+     - ``queue_pop``, ``read_grant``
+     - 20.91
+     - 26.25
+     - 0
+     - no, seven registers
+   * - FIFO pointers, each FIFO
+     - 2 x 3 to 2 x 5
+     - ``rst``, ``push`` or ``pop``
+     - up to 4.68
+     - up to 5.63
+     - 0
+     - no, a pointer is its own group of five or fewer
+   * - extractor flush walk (``flush_pending``, ``flush_walk``,
+       ``flush_patch``)
+     - 5
+     - ``rst``, flush request, start and step
+     - 0.27
+     - 0.15
+     - 0
+     - no, five registers
+   * - ``win_rounds``
+     - 5
+     - ``rst``, its write
+     - 0.17
+     - 0.00
+     - 0
+     - no, five registers
+
+The 144 gates clock 2,787 registers (2,841 bits in the RTL, since
+synthesis removes bits 31 to 5 of the bridge's write data, which nothing
+reads). Each gate's instance path and registers are listed for the
+testbench in the same form as the first column. The distributor's other
+state (the sent flags, ``busy``, ``evt_valid`` and ``evt_last``) and the
+extractor's memory clear are groups of one to seven registers and stay on
+the clock as well. Registers that load in every cycle in release 1.2 have no
+condition to gate on and keep the clock: the tile status copies in the top
+and the register file (272), the collector's capture and write registers
+(432), the readout's and the extractor's close push registers, the register
+file's response, the BIST controller's macro controls and each SRAM
+wrapper's BIST registers.
+
+Release 1.2's synthesis and the derivative's, with the top's synthesis
+script and settings, compare as follows.
+
+==============================  ============  ============
+Figure                          Release 1.2   Derivative
+==============================  ============  ============
+registers                       4,036         4,036
+enable registers                2,978         548
+clock gates                     0             144
+cells, macros aside             14,708        11,217
+cell area, macros aside (um2)   2,198.5       1,884.5
+clock estimate, worst path      76 ps short   67 ps short
+==============================  ============  ============
+
+Of the derivative's 548 enable registers, 344 sit behind gates with their
+next-value logic (the collector's counts and region state), and 204 are
+the ungated groups above. The gates add 144 cells and remove 3,635 others,
+almost all of them feedback multiplexers and their select buffers. The
+clock estimate's worst path runs from ``presetn`` to ``apb_pslverr`` in
+both.
+
+Enable timing
+~~~~~~~~~~~~~
+
+A gate latches its enable while ``clk`` is low, and as a node of the clock
+tree it receives the edge before its registers do. An enable must
+therefore settle a tree stage earlier than a data input of the same
+registers, about 140 ps earlier in the synthesis estimate. Setup and hold
+of every enable path are timed at SS and FF in both modes like any
+register path. An enable path that fails after placement and sizing is
+mended by taking its group off the gate, with the reason added to the
+gating table.
+
+The deepest enables in the derivative's synthesis are these. Their slack
+is given by the synthesis estimate, which holds the gates' earlier clock
+but lists only its latest paths, and with ideal clocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 10 48
+
+   * - Gate
+     - Estimate
+     - Ideal
+     - Path
+   * - ``u_extractor.u_gate_row``
+     - +0.6 ps
+     - +69 ps
+     - ``write_patch`` selects a window base, and the sign of the 16-bit
+       offset decides ``late``
+   * - encoder ``u_gate_mask``
+     - +11.7 ps
+     - +41 ps
+     - the mask's lowest set bit decides ``load_ready``, and a patch FIFO's
+       pointers decide ``emit``
+   * - encoder ``u_gate_row``
+     - not listed
+     - +47 ps
+     - as the mask's gate, through ``load``
+   * - ``u_extractor.u_gate_write``
+     - not listed
+     - +69 ps
+     - ``issue``, through ``row_free`` and the encoder's ``load_ready``
+
+Every other enable has at least 200 ps by the ideal clocks, the FIFO
+entries and tile event registers of the distributor being the next (from
+the read pointer through the head entry's flags). The four groups above
+hold 201 registers and 231 uW of the saving. With all four ungated, the
+saving would still be 3.17 mW against the 2.18 mW needed.
+
+Test
+~~~~
+
+Every gate takes ``test_enable``, which the top forms from ``scan_en`` or
+``test_mode`` as the tile does, through a new ``test_enable`` input of the
+FIFO, the distributor, the readout, the collector, the extractor, the
+event encoder, the register file, the BIST controller and the bridge. The
+bridge's two gates on ``pclk`` take the same signal. In ``shift`` mode
+every gate is open and every register shifts, and with ``test_mode`` high
+the gates also stay open for capture. The register count is release
+1.2's, so the top's chains keep their lengths, and the gates are not scan
+cells.
+
+While ``test_mode`` is high the enables are not observed, so scan capture
+does not test the enable logic. Simulation covers it: the derivative is
+compared with release 1.2 in every cycle, and each gate's rising edges are
+counted against the cycles in which release 1.2's registers of its group
+do not hold (Gating).
+
+Power
+~~~~~
+
+Release 1.2's sign-off (``qdec_top-spine``, workload run, peak window, TT)
+gives 54.99 mW in all, of which 5.18 mW are sequential, 2.85 mW clock and
+0.31 mW combinational. 5.18 mW over 4,036 registers is 1.28 uW a register,
+drawn whether the register changes or not. A gated register draws it only
+in the cycles in which its gate is open, so a group saves its registers x
+1.28 uW x (1 - peak share), and a ``pclk`` group a tenth of that
+(943 ps against 10 ns).
+
+- Sequential. The goal of 3.0 mW needs 2.18 mW saved. The gated groups
+  save 3.40 mW (gating table), most of it in the patch FIFOs (1.22 mW), the
+  close queue (0.39 mW), the collector's counts (0.29 mW), the extractor's
+  windows (0.23 mW), the counters (0.22 mW) and the word buffer
+  (0.22 mW). The estimate is 5.18 - 3.40 = 1.78 mW.
+- Clock. A gated register's clock pin (0.475 fF in the TT library) no
+  longer switches in the closed cycles. Over the peak window that is
+  2,652 registers' worth, or 2,652 x 0.475 fF x (0.7 V)² x 1.06 GHz =
+  0.65 mW, and more with their leaf wires. The 142 gates on ``clk`` add
+  their clock pins, 142 x 2.19 fF x (0.7 V)² x 1.06 GHz = 0.16 mW, and
+  about 0.36 fJ a cycle inside a closed gate, 0.05 mW. The estimate is
+  2.85 - 0.65 + 0.21 = 2.41 mW or less, against the goal of 2.8 mW.
+
+The tiles and the SRAMs draw as in release 1.2, since their clocks and
+activity are unchanged.
