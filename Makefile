@@ -178,6 +178,7 @@ include flow/qdec_tile_fast/tile.mk
 include flow/qdec_top_fast/top.mk
 include flow/qdec_top_wide/top.mk
 include flow/qdec_top_deep/top.mk
+include flow/qdec_top_lp/top.mk
 
 # FUNCTION AND DOCUMENTS
 
@@ -202,7 +203,7 @@ FUNCTION_RUNS = function-top function-tile function-splits function-fast functio
 
 .PHONY: $(FUNCTION_RUNS)
 
-function-check: splits-sources fast-sources wide-sources deep-sources
+function-check: splits-sources fast-sources wide-sources deep-sources lp-sources
 	signoff lock
 	$(MAKE) --no-print-directory -j3 $(FUNCTION_RUNS)
 
@@ -223,17 +224,23 @@ function-locks:
 	signoff run signoff/qdec_tile_fast.toml --only lock --out $(CI_DIR)/qdec_tile_fast_lock
 	signoff run signoff/qdec_top_wide.toml --only lock --out $(CI_DIR)/qdec_top_wide_lock
 	signoff run signoff/qdec_top_deep.toml --only lock --out $(CI_DIR)/qdec_top_deep_lock
+	signoff run signoff/qdec_top_lp.toml --only lock --out $(CI_DIR)/qdec_top_lp_lock
 
 # CI
 
 # The tile is the main partition, so CI takes it through global placement
-# and proves that netlist equal to the RTL, in both grades. The wide and deep
-# derivatives go through placement, so that the top's constraints are judged
-# on a layout, with their floorplan checks, early sign-off and placed
-# equivalence. The deep top runs the released top's floorplan scripts on the
-# released array, so the released top's own placement step (top-ci) is left
-# to the sign-off sequence.
-ci: model-check docs-check scripts-check function-check tile-ci tile-fast-ci top-wide-ci top-deep-ci
+# and proves that netlist equal to the RTL, in both grades. The released top
+# and the wide, deep and clock-gated derivatives go through placement, so
+# that the top's constraints are judged on a layout, with their floorplan
+# checks and early sign-off, and the derivatives' placed netlists are proved
+# equal to their RTL. The tops' layouts are independent and run side by side.
+LAYOUT_CI = top-ci top-wide-ci top-deep-ci top-lp-ci
+
+.PHONY: layout-ci
+layout-ci: tile-ci tile-fast-ci
+	$(MAKE) --no-print-directory -j4 $(LAYOUT_CI)
+
+ci: model-check docs-check scripts-check function-check layout-ci
 
 # The flat timing summary must name the worst path of each session's sorted
 # reports: a case with the right names passes, and one that names another
@@ -264,17 +271,22 @@ pictures: $(TILE_RESULTS)/6_final.def
 	  $(call picture,$(TOP_RESULTS)/3_5_place_dp.def,doc/images/qdec_top.png,$(TOP_TILE_VIEWS)/qdec_tile.lef); \
 	fi
 
-# The routed wide top, for the README's table of the derivative.
+# The routed wide top, for its document.
 .PHONY: wide-picture
 wide-picture: $(WIDE_TOP_ECO_RESULTS)/6_final.gds
 	$(call picture,$(WIDE_TOP_ECO_RESULTS)/6_final.def,doc/images/qdec_top_wide.png,$(TOP_TILE_VIEWS)/qdec_tile.lef)
 
-# The routed deep top, for the README's table of the derivative.
+# The routed deep top, for its document.
 .PHONY: deep-picture
 deep-picture: $(DEEP_TOP_ECO_RESULTS)/6_final.gds
 	$(call picture,$(DEEP_TOP_ECO_RESULTS)/6_final.def,doc/images/qdec_top_deep.png,$(TOP_TILE_VIEWS)/qdec_tile.lef $(PLATFORM_DIR)/lef/fakeram7_64x21.lef)
 
-# The routed fast top, for the README's table of the fast grade.
+# The routed clock-gated top, for its document.
+.PHONY: lp-picture
+lp-picture: $(LP_TOP_ECO_RESULTS)/6_final.gds
+	$(call picture,$(LP_TOP_ECO_RESULTS)/6_final.def,doc/images/qdec_top_lp.png,$(TOP_TILE_VIEWS)/qdec_tile.lef)
+
+# The routed fast top, for the fast grade's document.
 .PHONY: fast-picture
 fast-picture: $(FAST_TOP_ECO_RESULTS)/6_final.gds
 	$(call picture,$(FAST_TOP_ECO_RESULTS)/6_final.def,doc/images/qdec_top_fast.png,$(FAST_TILE_VIEWS)/qdec_tile.lef)
@@ -286,14 +298,16 @@ include scripts/views.mk
 
 # Both levels of release 1.0 from a clean checkout, the tile first because
 # the top's level check needs its passing run, then the ECO tops of release
-# 1.1 and 1.2, both levels of the fast grade and the wide derivative with
-# the equivalence proofs of their final netlists, the project's own checks
-# on the five tops, and the hand-off views of the 1.2 top, of the fast grade
-# and of the wide top, which take the flat timing reports from the checks. Every step
-# runs, and the target fails if any of them did. A top runs its tile's
-# sign-off only when no run is newer than the tile's views, so that the
-# whole sequence signs each tile off once.
-.PHONY: signoff top-signoff splits-signoff spine-signoff top-fast-signoff top-wide-signoff top-deep-signoff release
+# 1.1 and 1.2, both levels of the fast grade, and the wide, deep and
+# clock-gated derivatives, with the equivalence proofs of their final
+# netlists and the clock-gated top's proof against release 1.2's RTL. Then
+# the project's own checks on the seven tops, and the hand-off views of the
+# 1.2 top, of the fast grade and of the three derivatives, which take the
+# flat timing reports from the checks. Every step runs, and the target fails
+# if any of them did. A top runs its tile's sign-off only when no run is
+# newer than the tile's views, so that the whole sequence signs each tile
+# off once.
+.PHONY: signoff top-signoff splits-signoff spine-signoff top-fast-signoff top-wide-signoff top-deep-signoff top-lp-signoff release
 TILE_SIGNOFF_REPORT = build/signoff/qdec_tile/report.json
 FAST_TILE_SIGNOFF_REPORT = build/signoff/qdec_tile_fast/report.json
 .PRECIOUS: $(TILE_SIGNOFF_REPORT) $(FAST_TILE_SIGNOFF_REPORT)
@@ -322,12 +336,16 @@ top-wide-signoff: top-wide-eco $(TILE_SIGNOFF_REPORT)
 top-deep-signoff: top-deep-eco $(TILE_SIGNOFF_REPORT)
 	signoff run signoff/qdec_top_deep.toml $(SIGNOFF_FLAGS)
 
+top-lp-signoff: top-lp-eco $(TILE_SIGNOFF_REPORT)
+	signoff run signoff/qdec_top_lp.toml $(SIGNOFF_FLAGS)
+
 signoff:
 	@failed=; \
 	for target in tile-signoff top-signoff splits-signoff spine-signoff tile-fast-signoff top-fast-signoff \
-	  top-wide-signoff top-deep-signoff tile-fast-equiv-final top-fast-equiv-final top-wide-equiv-final \
-	  top-deep-equiv-final checks checks-splits checks-spine checks-fast checks-wide checks-deep \
-	  views views-fast views-wide views-deep; do \
+	  top-wide-signoff top-deep-signoff top-lp-signoff tile-fast-equiv-final top-fast-equiv-final \
+	  top-wide-equiv-final top-deep-equiv-final top-lp-equiv-final top-lp-equiv-rtl checks checks-splits \
+	  checks-spine checks-fast checks-wide checks-deep checks-lp views views-fast views-wide views-deep \
+	  views-lp; do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff failed:$$failed"; exit 1; fi

@@ -72,6 +72,8 @@ check-scan-top:
 
 check-reset: check-reset-tile check-reset-top
 
+TOP_RESET_BENCH ?= tb/netlist/qdec_top_reset_tb.sv
+
 check-reset-tile:
 	rm -rf $(CHECKS)/reset_tile
 	scripts/qdec_check_sim_inputs --out $(CHECKS)/reset_tile --platform $(PLATFORM_DIR) \
@@ -82,7 +84,7 @@ check-reset-top:
 	rm -rf $(CHECKS)/reset_top
 	scripts/qdec_check_sim_inputs --out $(CHECKS)/reset_top --platform $(PLATFORM_DIR) \
 	  --netlist $(TILE_FINAL_NETLIST) --netlist $(TOP_FINAL_NETLIST) \
-	  $(CHECK_RAM_MODELS) tb/netlist/qdec_top_reset_tb.sv
+	  $(CHECK_RAM_MODELS) $(TOP_RESET_BENCH)
 	$(call run_bench,$(CHECKS)/reset_top,qdec_top_reset_tb,reset,$(TOP_KEY)_reset_unknown)
 
 # FLAT TIMING
@@ -282,6 +284,56 @@ checks-deep:
 	  $(MAKE) --no-print-directory $$target $(DEEP_CHECK_SETTINGS) || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "checks of the deep top failed:$$failed"; exit 1; fi
+
+# RELEASE 5.0
+
+# The clock-gated derivative takes the same checks as the deep top, with its
+# own reset bench, which also checks the clock gates' enables and outputs.
+LP_CHECKS = build/checks/lp
+LP_CHECK_SETTINGS = CHECKS=$(LP_CHECKS) TOP_SIGNOFF=build/signoff/qdec_top_lp \
+  TOP_FINAL_DEF=$(LP_TOP_ECO_RESULTS)/6_final.def TOP_CHAINS=$(LP_TOP_RESULTS)/scan_chains.txt \
+  TOP_KEY=qdec_top_lp SPINE_CHECK_DB=$(LP_TOP_ECO_RESULTS)/6_final.odb FLAT_NETS=$(LP_CHECKS)/spine/nets.txt \
+  SPINE_LAYERS='$(LP_SPINE_LAYERS)' SPINE_RULE=$(LP_SPINE_RULE) \
+  TOP_RESET_BENCH=$(LP_SRC)/tb/netlist/qdec_top_reset_tb.sv
+LP_SPINE_LAYERS = $(shell sed -n 's/^export SPINE_LAYERS = //p' $(LP_TOP_CONFIG))
+LP_SPINE_RULE = $(shell sed -n 's/^export SPINE_RULE = //p' $(LP_TOP_CONFIG))
+LP_CHECK_TARGETS = check-lp-gates check-spine check-scan-top check-reset-top check-flat-timing check-slvt-top check-ir \
+  check-floorplan-lp
+
+.PHONY: checks-lp check-floorplan-lp check-lp-gates
+
+# The bench's lockstep run with the gate check, which counts every gate's
+# edges against release 1.2's load conditions. The sign-off's bench runs it
+# without the check, which reaches into the design.
+LP_GATE_CHECK = $(LP_CHECKS)/gates
+LP_BENCH_RTL = $(addprefix $(LP_SRC)/rtl/qdec_,sync.sv reset_sync.sv clock_gate.sv fifo.sv sram_64x28.sv \
+  sram_256x32.sv slot.sv tile.sv apb_bridge.sv regs.sv bist.sv event_encoder.sv extractor.sv distributor.sv \
+  collector.sv readout.sv top.sv)
+LP_BENCH_REFERENCE = $(patsubst $(LP_SRC)/rtl/qdec_%,$(LP_SRC)/ref/qdec_ref_%,$(LP_BENCH_RTL))
+
+check-lp-gates: lp-sources
+	rm -rf $(LP_GATE_CHECK)
+	scripts/qdec_check_sim_inputs --out $(LP_GATE_CHECK) --platform $(PLATFORM_DIR) \
+	  $(addprefix --netlist ,$(LP_BENCH_RTL)) $(CHECK_RAM_MODELS) $(LP_SRC)/tb/qdec_tb_model_pkg.sv \
+	  $(LP_SRC)/tb/qdec_tb_gates.sv $(LP_BENCH_REFERENCE) $(LP_SRC)/tb/qdec_tb.sv
+	printf '%s\n' --timescale 1ns/1ps +test=lockstep +seed=13 >> $(LP_GATE_CHECK)/files.f
+	@$(call simulate,$(LP_GATE_CHECK)/files.f,qdec_tb,13,$(LP_GATE_CHECK)/sim.log); status=$$?; \
+	grep -h "^FIGURE lockstep" $(LP_GATE_CHECK)/sim.log; \
+	if [ $$status -ne 0 ] || ! grep -q "^BENCH PASS" $(LP_GATE_CHECK)/sim.log; then \
+	  grep -h "BENCH FAIL" $(LP_GATE_CHECK)/sim.log | head -5; tail -5 $(LP_GATE_CHECK)/sim.log; \
+	  echo "MISS qdec_top_lp_gating the lockstep run's gate check failed"; \
+	  exit 1; \
+	fi
+
+check-floorplan-lp:
+	scripts/qdec_top_check_floorplan $(LP_TOP_ECO_RESULTS)/6_final.def $(LP_TOP_CHECK_INPUTS)
+
+checks-lp: lp-sources
+	@failed=; \
+	for target in $(LP_CHECK_TARGETS); do \
+	  $(MAKE) --no-print-directory $$target $(LP_CHECK_SETTINGS) || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "checks of the clock-gated top failed:$$failed"; exit 1; fi
 
 # GLOBAL ROUTE PARASITICS
 

@@ -136,6 +136,29 @@ foreach {group pattern} {syndrome syn_* correction cor_* apb apb_* scan scan_*} 
   }
 }
 
+# The worst path into the enables of the top's own clock gates, whose clock
+# arrives a tree stage ahead of their registers'. The tiles' gates are
+# timed inside them. A top without gates says so.
+set gate_enables [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ ICG*"] -filter "name == ENA"]
+foreach {side name} {max setup min hold} {
+  set worst ""
+  if {[llength $gate_enables]} {
+    foreach path [find_timing_paths -to $gate_enables -path_delay $side -group_path_count 1] {
+      set slack [get_property $path slack]
+      if {$worst eq "" || $slack < [lindex $worst 0]} {
+        set worst [list $slack [get_full_name [get_property $path startpoint]] \
+          [get_full_name [get_property $path endpoint]]]
+      }
+    }
+  }
+  if {$worst eq ""} {
+    puts $result "gate_untimed $name"
+  } else {
+    puts $result [format "gate_%s_ps %.1f %d gates, %s to %s" $name [lindex $worst 0] [llength $gate_enables] \
+      [lindex $worst 1] [lindex $worst 2]]
+  }
+}
+
 # Sorted by slack, so that the first path of each is the one that the
 # worst slack above names.
 report_checks -path_delay max -group_path_count 5 -sort_by_slack -digits 1 > $work/setup.rpt

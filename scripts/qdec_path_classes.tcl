@@ -2,7 +2,7 @@
 # view, on one stage's database. The classes follow the data flow: the
 # tile's broadcast into the slots, its ports, the stream ports, the paths
 # into and out of the banks, the other SRAMs, the tiles' pins at the top,
-# and the clock crossings.
+# the clock gates' enables and the clock crossings.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(CLASS_STAGE).odb $::env(CLASS_STAGE).sdc
 if {[info exists ::env(CLASS_SPEF)]} {
@@ -23,6 +23,9 @@ set_case_analysis 0 [get_ports test_mode]
 proc path_class {start end group} {
   if {$group ne "clk"} {
     return crossing
+  }
+  if {[regexp {u_gate_[a-z_]+\.g_x[0-9]+\.u_icg/} $end]} {
+    return gate_enable
   }
   if {[regexp {^u_queue_memory\.u_macro} $start] || [regexp {^u_queue_memory\.u_macro} $end]} {
     return queue_sram

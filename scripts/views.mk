@@ -9,8 +9,9 @@
 # top with make views-1.0. The variables below name that layout, its
 # sign-off run and its flat timing. Release 2.0's fast grade, with make
 # views-fast, also names its own tile and clock period, and release 3.0's
-# wide top, with make views-wide, and release 4.0's deep top, with make
-# views-deep, their own layouts around the released tile.
+# wide top, with make views-wide, release 4.0's deep top, with make
+# views-deep, and release 5.0's clock-gated top, with make views-lp, their
+# own layouts around the released tile.
 VIEWS ?= build/views
 VIEW_TILE = $(VIEWS)/qdec_tile
 VIEW_TOP = $(VIEWS)/qdec_top
@@ -48,7 +49,7 @@ view_name = $(view_level)_$(view_mode)_$(view_corner)_$(view_check)
 view_run = $(if $(filter qdec_top,$(view_level)),$(VIEW_TOP_SIGNOFF),$(VIEW_TILE_SIGNOFF))
 view_constraints = $(if $(filter qdec_top,$(view_level)),$(TOP_CONSTRAINTS),$(TILE_CONSTRAINTS))_$(view_mode).sdc
 
-.PHONY: views views-1.1 views-1.0 views-fast views-wide views-deep views-build views-inputs views-files views-timing $(VIEW_SESSIONS)
+.PHONY: views views-1.1 views-1.0 views-fast views-wide views-deep views-lp views-build views-inputs views-files views-timing $(VIEW_SESSIONS)
 
 views:
 	$(MAKE) --no-print-directory views-build $(SPINE_CHECK_SETTINGS) VIEW_TOP_RESULTS=$(SPINE_RESULTS)
@@ -71,6 +72,10 @@ views-deep:
 	$(MAKE) --no-print-directory views-build $(DEEP_CHECK_SETTINGS) VIEW_TOP_RESULTS=$(DEEP_TOP_ECO_RESULTS) \
 	  TOP_RAM_LIBS='$(DEEP_RAM_LIBS)' IR_MAP_LEFS='$(IR_MAP_LEFS) --lef $(PLATFORM_DIR)/lef/fakeram7_64x21.lef' \
 	  VIEWS=build/views_deep
+
+views-lp:
+	$(MAKE) --no-print-directory views-build $(LP_CHECK_SETTINGS) VIEW_TOP_RESULTS=$(LP_TOP_ECO_RESULTS) \
+	  VIEWS=build/views_lp
 
 views-build: ir-maps views-timing
 	scripts/qdec_check_views $(VIEWS) --period-ps $(VIEW_PERIOD_PS)

@@ -6,10 +6,34 @@
 # leaf's driver is swapped for the strongest tree buffer, which keeps the
 # leaf's clock-pin slew within the limit.
 set block [ord::get_db_block]
+
+# Leaves behind a clock gate are left out, so that no SRAM clock is gated.
+set gated_nets [dict create]
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set pending [list [[$inst findITerm GCLK] getNet]]
+    while {[llength $pending]} {
+      set pending [lassign $pending net]
+      dict set gated_nets [$net getName] 1
+      foreach load [$net getITerms] {
+        set master [[$load getInst] getMaster]
+        if {[$load isInputSignal] && [regexp {^(BUF|INV|CKINV)} [$master getName]]} {
+          foreach output [[$load getInst] getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend pending [$output getNet]
+            }
+          }
+        }
+      }
+    }
+  }
+}
+
 set registers {}
 foreach pin [all_registers -clock_pins] {
   set iterm [$block findITerm [get_full_name $pin]]
-  if {$iterm ne "NULL" && ![[[$iterm getInst] getMaster] isBlock]} {
+  if {$iterm ne "NULL" && ![[[$iterm getInst] getMaster] isBlock]
+      && ![dict exists $gated_nets [[$iterm getNet] getName]]} {
     lappend registers $iterm
   }
 }

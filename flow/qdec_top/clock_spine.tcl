@@ -191,6 +191,25 @@ foreach entry $tiles {
 
 # STRIP FEEDS
 
+# A strip's balance is judged at its registers, so a clock gate among the
+# sinks stands for the registers on its gated clock.
+proc strip_registers {sinks} {
+  set names {}
+  foreach iterm $sinks {
+    set inst [$iterm getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$load isInputSignal]} {
+          lappend names [format "%s/%s" [[$load getInst] getName] [[$load getMTerm] getName]]
+        }
+      }
+    } else {
+      lappend names [format "%s/%s" [$inst getName] [[$iterm getMTerm] getName]]
+    }
+  }
+  return $names
+}
+
 # The strips branch off a buffer of their own beside the root, so that their
 # load stays off the tiles' path. Their leaf trees are balanced to the tiles
 # once they are built.
@@ -214,9 +233,7 @@ dict for {strip members} $strip_sinks {
     $iterm connect $leaf_net
   }
   lappend leaf_nets [$leaf_net getName]
-  dict set ::clock_strip_sinks $strip [lmap iterm $members {
-    format "%s/%s" [[$iterm getInst] getName] [[$iterm getMTerm] getName]
-  }]
+  dict set ::clock_strip_sinks $strip [strip_registers $members]
   puts "clock spine: $strip strip, $count sinks, tap at [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] um"
 }
 global_connect
@@ -229,5 +246,23 @@ puts [format "clock spine: root at %.3f %.3f um, taps at %s um" [expr {double($m
 # The tree builder builds only below the strip taps and on the APB clock.
 # Left to the whole core clock, it would buffer the spine again.
 lappend leaf_nets [[[$block findBTerm pclk] getNet] getName]
+
 set ::env(CTS_ARGS) [list -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -repair_clock_nets -clk_nets $leaf_nets]
+
+# GATED TREES
+
+# A clock gate's own net would be left as it stands, with up to 45 registers
+# on the gate's output. Each gets a tree of its own first, so that the
+# strips' trees are then balanced against the gates and their trees.
+set gate_nets {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gate_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+if {[llength $gate_nets]} {
+  set_dont_use $::env(DONT_USE_CELLS)
+  clock_tree_synthesis -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+    -repair_clock_nets -clk_nets $gate_nets
+}

@@ -13,6 +13,11 @@ the case expects:
   summary must refuse it (2).
 - miss: the worst setup slack is negative and named rightly; the summary
   must report a miss (1).
+- gates: the clock gates' enable rows are timed and met; passes (0).
+- gate_miss: a clock gate's enable misses setup; the summary must report
+  a miss (1).
+- gate_lost: a session names neither the enables' slack nor their absence;
+  the summary must refuse it (2).
 """
 import pathlib
 import subprocess
@@ -32,7 +37,7 @@ def path_block(start, end, slack):
             f"  data arrival time\n{slack:13.1f}   slack ({verdict})\n\n")
 
 
-def write_session(folder, setup_label, setup_slack):
+def write_session(folder, setup_label, setup_slack, gate_slack=None):
     folder.mkdir(parents=True)
     (folder / "setup.rpt").write_text(path_block(WORST[0], WORST[1], setup_slack)
                                       + path_block(NEXT[0], NEXT[1], setup_slack + 3.0))
@@ -48,8 +53,14 @@ def write_session(folder, setup_label, setup_slack):
         "skew_ps 44.9 a/CLK b/CLK",
         "tile_pin_arrival_ps 182.3 g_tile[0].u_tile",
         "tile_insertion_ps 177.5 g_tile[0].u_tile g_tile[0].u_tile/flop/CLK",
-        "complete 10 registers 1 macros",
     ]
+    if gate_slack is None:
+        lines += ["gate_untimed setup", "gate_untimed hold"]
+    elif gate_slack != "lost":
+        lines += [f"gate_setup_ps {gate_slack:.1f} 144 gates, u_extractor.row_valid$_DFF_P_/CLK to "
+                  "u_extractor.u_gate_row.g_x4.u_icg/ENA",
+                  "gate_hold_ps 12.0 144 gates, u_bist.state/CLK to u_bist.u_gate_sequencer.g_x2.u_icg/ENA"]
+    lines.append("complete 10 registers 1 macros")
     (folder / "result.txt").write_text("\n".join(lines) + "\n")
 
 
@@ -58,6 +69,9 @@ CASES = {
     "first_group": ("u_bridge.req_write$_DFFE_PP_/D", 49.8, 2),
     "other_path": (f"{NEXT[0]} to {NEXT[1]}/{NEXT[2]}", 49.8, 2),
     "miss": (f"{WORST[0]} to {WORST[1]}/{WORST[2]}", -3.2, 1),
+    "gates": (f"{WORST[0]} to {WORST[1]}/{WORST[2]}", 49.8, 0, 21.4),
+    "gate_miss": (f"{WORST[0]} to {WORST[1]}/{WORST[2]}", 49.8, 1, -6.3),
+    "gate_lost": (f"{WORST[0]} to {WORST[1]}/{WORST[2]}", 49.8, 2, "lost"),
 }
 
 
@@ -66,11 +80,11 @@ def main():
         sys.exit("usage: flat_timing_label.py WORK_FOLDER")
     work = pathlib.Path(sys.argv[1])
     wrong = []
-    for name, (label, slack, expected) in CASES.items():
+    for name, (label, slack, expected, *gate) in CASES.items():
         case = work / name
         for mode in ("func", "shift"):
             for corner in ("slow", "fast"):
-                write_session(case / f"{mode}_{corner}", label, slack)
+                write_session(case / f"{mode}_{corner}", label, slack, *gate)
         run = subprocess.run([sys.executable, str(SUMMARY), str(case)], capture_output=True, text=True)
         said = (run.stderr.strip() or run.stdout.strip().splitlines()[-1]) if (run.stderr or run.stdout) else ""
         print(f"{name}: exit {run.returncode}, expected {expected}: {said[:160]}")
