@@ -9,7 +9,8 @@ names are the testbench's plusargs runs (``test=NAME``) and the directed
 cases in ``tests/cases``.
 
 Severity is ``serious`` where the output stream or a port rule would be
-wrong, ``moderate`` where a target or a later step would be missed.
+wrong, ``moderate`` where a target or a later step would be missed, and
+``minor`` where only an estimate would be wrong.
 
 .. list-table::
    :header-rows: 1
@@ -261,3 +262,66 @@ wrong, ``moderate`` where a target or a later step would be missed.
      - the deep top's floorplan check (an M7 strap of each rail across
        every SRAM) with its ``bank_off_pair`` and ``queue_off_pair`` faults,
        in CI, and sign-off's ir check
+   * - L1
+     - The clock-gated derivative's plan counted each gate's clock edges
+       against the reference model. A FIFO entry's loads depend on the
+       tiles' timing (up to 804 cycles of matching for a full window) and on
+       ``cor_tready``, so the model has no valid expected count. A count
+       against the derivative's own enable cannot fail when a gate is held
+       open, and a gate held open changes no output.
+     - serious
+     - The ``lockstep`` run compares each gate's edge count exactly with the
+       cycles in which release 1.2's registers do not hold, taken from a
+       release 1.2 instance on the same stimulus.
+     - the gate check of run ``lockstep`` (``make check-lp-gates`` and the
+       sign-off's extra bench), seen to fail with ``u_readout.u_gate_fetch``
+       forced open and with the reset term taken off a collector gate, and
+       the mutants of ``qdec_top_lp``
+   * - L2
+     - A FIFO entry's enable taken from a registered pointer decode loses
+       the second event of a row. Entry 3 must load at edge n+1, but its
+       decoded enable appears only after that edge.
+     - moderate
+     - Every enable is combinational, from release 1.2's own registers and
+       inputs, with no added state.
+     - run ``lockstep`` and its gating count
+   * - L3
+     - With a registered enable, the proof against release 1.2 has a
+       counterexample (``en_k`` = 0, ``push`` = 1, ``ptr`` = k). The locked
+       bench compares pairs, not cycles, so it cannot see the shift.
+     - moderate
+     - Enables as in L2, and the ``lockstep`` run compares every output bit
+       and APB response in every cycle.
+     - the equivalence proof of the derivative's RTL against release 1.2's
+       RTL, with gates read as load enables, and run ``lockstep``
+   * - L4
+     - An enable of load or reset misses the clears at BIST end. An open,
+       empty window at round 1,000 survives BIST, the next row lands at
+       t = 1, and the window closes a round early.
+     - moderate
+     - A gate's enable is true in every cycle in which release 1.2's register
+       does not hold its value, so every synchronous clear opens it.
+     - the case in run ``lockstep`` that leaves an empty window open, runs
+       BIST and then decodes
+   * - L5
+     - The derivative's power estimate did not follow from the plan's
+       register counts.
+     - minor
+     - Release 1.0's synthesis has 2,946 enable registers and release
+       1.2's 2,978. About 1,900 of them in gated groups that load in a
+       tenth of the cycles meet the goal. The estimate was checked against
+       release 1.2's figures and per-group load shares before the RTL was
+       written: 2,787 registers behind 144 gates, 3.40 mW.
+     - the specification's gating table and the ``sequential_power_mw`` and
+       ``clock_power_mw`` goals of ``qdec_top_lp``'s sign-off
+   * - L6
+     - An enable written as the load condition alone misses a reset that
+       takes priority over the load. The extractor's window state ignores a
+       fresh row during its reset, so a gate of ``row_fresh`` and
+       ``row_patch`` opens when release 1.2 holds.
+     - moderate
+     - The window gates' enable includes ``!rst``, as release 1.2's
+       condition does.
+     - the equivalence proof against release 1.2's RTL (no answer in 6.5
+       minutes before the fix, equivalent in 3 s after it) and the gate
+       check of run ``lockstep``
