@@ -1,4 +1,3 @@
-diff -ruN a/tb/qdec_tb.sv b/tb/qdec_tb.sv
 --- a/tb/qdec_tb.sv
 +++ b/tb/qdec_tb.sv
 @@ -96,6 +96,78 @@
@@ -351,10 +350,9 @@ diff -ruN a/tb/qdec_tb.sv b/tb/qdec_tb.sv
        default: fail($sformatf("no test named '%s'", test_name));
      endcase
      finish_run();
-diff -ruN a/tb/qdec_tb_gates.sv b/tb/qdec_tb_gates.sv
---- a/tb/qdec_tb_gates.sv
+--- /dev/null
 +++ b/tb/qdec_tb_gates.sv
-@@ -0,0 +1,775 @@
+@@ -0,0 +1,787 @@
 +// Clock gate check of the lockstep run: gated clock edges in the design against release 1.2's loads.
 +package qdec_tb_gate_pkg;
 +
@@ -382,13 +380,22 @@ diff -ruN a/tb/qdec_tb_gates.sv b/tb/qdec_tb_gates.sv
 +
 +  bit          counting[2] = '{1'b0, 1'b0};
 +
++  // The probe sits in the library cell of a gate, u_gate_<group>.g_x<drive>.u_icg, whose name is escaped where the
++  // design has been flattened, as in the mutation runs. The gate's path is the part before ".g_x".
 +  function automatic int add_gate(string probe);
-+    int last;
-+    last = probe.len() - 1;
-+    while (last > 0 && probe.getc(last) != ".") begin
++    string plain;
++    int    last;
++    plain = "";
++    for (int i = 0; i < probe.len(); i++) begin
++      if (probe.getc(i) != "\\" && probe.getc(i) != " ") begin
++        plain = {plain, probe.substr(i, i)};
++      end
++    end
++    last = plain.len() - 4;
++    while (last > 0 && plain.substr(last, last + 3) != ".g_x") begin
 +      last--;
 +    end
-+    gate_path.push_back(probe.substr(0, last - 1));
++    gate_path.push_back(plain.substr(0, last - 1));
 +    gate_edges.push_back(0);
 +    gate_group.push_back(-1);
 +    return gate_path.size() - 1;
@@ -545,7 +552,10 @@ diff -ruN a/tb/qdec_tb_gates.sv b/tb/qdec_tb_gates.sv
 +
 +endmodule
 +
-+bind qdec_clock_gate qdec_tb_gate_probe u_gate_probe (.gated_clk(gated_clk));
++bind ICGx2_ASAP7_75t_R qdec_tb_gate_probe u_gate_probe (.gated_clk(GCLK));
++bind ICGx3_ASAP7_75t_R qdec_tb_gate_probe u_gate_probe (.gated_clk(GCLK));
++bind ICGx4_ASAP7_75t_R qdec_tb_gate_probe u_gate_probe (.gated_clk(GCLK));
++bind ICGx5_ASAP7_75t_R qdec_tb_gate_probe u_gate_probe (.gated_clk(GCLK));
 +
 +// REGISTER GROUP
 +
