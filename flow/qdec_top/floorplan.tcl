@@ -184,6 +184,15 @@ if {[info exists ::env(TILE_LANDING_UM)]} {
 set east_logic [expr {round($strip_area(east) / $core_guess)}]
 set column_gap [expr {[info exists access_gap] ? $access_gap : $bank_gap}]
 set east [expr {$east_logic + 2 * $halo + $bank_columns * $bank_width + ($bank_columns - 1) * $column_gap}]
+
+# With STRIP_WIDTHS_UM set, the strips take the widths given instead of
+# those of their units, so that a derivative with less logic keeps an
+# earlier release's outline, array and pins.
+if {[info exists ::env(STRIP_WIDTHS_UM)]} {
+  set strip_widths [dict create {*}$::env(STRIP_WIDTHS_UM)]
+  set west [expr {round([dict get $strip_widths west] * $dbu)}]
+  set east [expr {round([dict get $strip_widths east] * $dbu)}]
+}
 set core_width [expr {$west + $array_width + $east}]
 set core_width [expr {($core_width + $site_width - 1) / $site_width * $site_width}]
 
@@ -198,6 +207,9 @@ if {[info exists ::env(NORTH_CORRIDOR)] && $::env(NORTH_CORRIDOR)} {
 }
 set south $band_min
 set north [expr {($north + $row_height - 1) / $row_height * $row_height}]
+if {[info exists strip_widths]} {
+  set north [expr {round([dict get $strip_widths north] * $dbu)}]
+}
 set core_height [expr {$south + $array_height + $north}]
 
 # TILES
