@@ -12,8 +12,8 @@ specification*. These notes give what the chip team needs to place, clock,
 power and test the block.
 
 These notes describe release 1.2, and the last sections the 1.25 GHz
-grade of release 2.0, the wide derivative of release 3.0 and the deep
-derivative of release 4.0. Release 1.1 added the ``SPLITS`` counter
+grade of release 2.0, the wide derivative of release 3.0, the deep
+derivative of release 4.0 and the clock-gated derivative of release 5.0. Release 1.1 added the ``SPLITS`` counter
 to the routed top of release 1.0 by an ECO; release 1.2 changes only metal:
 the top's clock spine is routed again on M6 and M7 under a non-default rule
 (minimum width, double spacing), with the same netlist, cells and function
@@ -560,6 +560,47 @@ each pin's exact place.
 The drop is close to its limit at the north-east bank (bank 15, 9.74 mV on
 VDD at x = 242.6 um), 18 um east of the last bump column, and rests on the
 SRAMs' view power.
+
+The clock-gated derivative
+--------------------------
+
+``qdec_top_lp`` is release 1.2's block with the clocks of its own register
+groups gated, for a chip that needs the decoder's power lower. Its outline,
+pins, pin order, layers, bumps, grid, clocks, resets, modes, port budgets,
+scan chains at the ports and register map are those above, and it is placed
+in place of ``qdec_top`` with no change to the chip. Its views come from
+``make views-lp`` into ``build/views_lp``. Only its power differs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - ``qdec_top``, release 1.2
+     - ``qdec_top_lp``
+   * - eight tiles and nine SRAMs (SRAMs estimated)
+     - 46.7 mW
+     - 46.7 mW
+   * - top logic, sequential
+     - 5.2 mW
+     - 1.8 mW
+   * - top clock tree and gates
+     - 2.8 mW
+     - 2.2 mW
+   * - top logic, combinational
+     - 0.3 mW
+     - 0.2 mW
+   * - block
+     - 55.0 mW
+     - 50.8 mW
+   * - drop at workload power, top's share
+     - 1.11% and 1.13%
+     - 1.07% and 1.14%
+
+Both are at the peak workload, TT, 0.7 V, from the same workload window.
+The saving rests on the load shares of that workload. A workload that keeps
+the patch FIFOs and the close queue fuller opens their gates more often and
+saves less. With every gate open, as in ``shift`` or with ``test_mode``
+high, the top's own power is about release 1.2's.
 
 Open items
 ----------

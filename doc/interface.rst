@@ -691,3 +691,17 @@ is accepted. A start is refused while a descriptor is anywhere in the
 close queue, its memory or the readout's head register. A stuck bit in one
 macro sets only that macro's bit in ``BIST_FAIL`` and its bit in
 ``BIST_STATUS``.
+
+Clock-gated derivative (release 5.0)
+------------------------------------
+
+``qdec_top_lp`` gates the clocks of release 1.2's register groups to save
+power, and has release 1.2's ports, pins, register map and rules exactly.
+Every output bit, every APB response, ``PREADY`` and ``PSLVERR`` included,
+and every counter is what release 1.2 gives for the same stimulus in the
+same cycle, from the first cycle after both resets. ``ID`` reads as in
+release 1.2, since software has nothing to tell apart.
+
+Scan is unchanged at the ports. In ``shift`` and whenever ``test_mode`` is
+high, every clock gate is held open, so that each register shifts and
+captures in every cycle as in release 1.2.

@@ -401,3 +401,31 @@ of the core.
      - 4 tracks on 2 gcell edges
      - 0
      - 3,583.8 um2 of cells (sign-off)
+   * - clock-gated top, qdec_top_lp_trial, first netlist, gates' trees
+       built first (build 1)
+     - sign-off slack and clocks
+     - +87.9 ps
+     - 0
+     - +9.1 ps
+     - 15 tracks on 13 gcell edges
+     - 0
+     - not recorded
+   * - clock-gated top, qdec_top_lp_trial, window gates with the reset's
+       priority (build 2)
+     - whole sign-off run (the gate check found no gate in the mutation
+       runs, no record yet)
+     - +16.8 ps
+     - 0
+     - +7.3 ps
+     - 6 tracks on 4 gcell edges
+     - 0
+     - 3,061.8 um2 of cells at a die of 194.130 x 313.200 um
+   * - clock-gated top, qdec_top_lp_trial, release 1.2's strip widths
+       (build 3), kept
+     - whole sign-off run, recorded
+     - +61.3 ps
+     - 0
+     - +7.1 ps
+     - 4 tracks on 2 gcell edges
+     - 0
+     - 2,947.1 um2 of cells (sign-off)

@@ -279,6 +279,48 @@ qdec_top_fast,setup_slack_ns,0.038062
 qdec_top_fast,synth_cells,15010
 qdec_top_fast,timed_endpoints,21485
 qdec_top_fast,wire_length_um,265701
+qdec_top_lp,bench_bist_cycles,2652
+qdec_top_lp,bench_bist_macros_swept,9
+qdec_top_lp,bench_bist_ready_cycles,2634
+qdec_top_lp,bench_cases,8
+qdec_top_lp,bench_cut_writes_taken,4
+qdec_top_lp,bench_cycles,10365
+qdec_top_lp,bench_errors,0
+qdec_top_lp,bench_first_windows,7
+qdec_top_lp,bench_ingest_rows_per_kcycle,492.7
+qdec_top_lp,bench_lockstep_cycles,33708
+qdec_top_lp,bench_peak_end_ns,7253.2
+qdec_top_lp,bench_peak_start_ns,773.2
+qdec_top_lp,bench_repeat_transfers,2578
+qdec_top_lp,bench_round_cycles_max,132
+qdec_top_lp,bench_round_overhead_cycles,4
+qdec_top_lp,bench_slots,64
+qdec_top_lp,bench_split_sweep_cleared,10
+qdec_top_lp,bench_split_sweep_counted,5
+qdec_top_lp,bench_sweep_errors,40
+qdec_top_lp,bench_sweep_okay,148
+qdec_top_lp,bench_sweep_points,188
+qdec_top_lp,bench_window_dropped,65
+qdec_top_lp,bench_window_rows,1393
+qdec_top_lp,bench_window_splits,27
+qdec_top_lp,bench_window_windows,276
+qdec_top_lp,bench_workload_cycles,8004
+qdec_top_lp,bench_workload_pairs_per_kcycle,264.7
+qdec_top_lp,bench_workload_rows_per_kcycle,55.9
+qdec_top_lp,bench_workload_splits,40
+qdec_top_lp,cell_area_um2,2947.11
+qdec_top_lp,core_area_um2,60602.7
+qdec_top_lp,die_area_um2,61564.9
+qdec_top_lp,excepted_endpoints,180
+qdec_top_lp,exceptions,14
+qdec_top_lp,hold_slack_ns,0.007115
+qdec_top_lp,max_delays_ns,0.943
+qdec_top_lp,period_ns,0.943
+qdec_top_lp,power_mw,50.8472
+qdec_top_lp,setup_slack_ns,0.06126
+qdec_top_lp,synth_cells,11220
+qdec_top_lp,timed_endpoints,21773
+qdec_top_lp,wire_length_um,193481
 qdec_top_wide,bench_bist_cycles,2652
 qdec_top_wide,bench_bist_macros_swept,9
 qdec_top_wide,bench_bist_ready_cycles,2634
