@@ -31,11 +31,13 @@ endef
 # LAYOUT
 
 # The flow's own Makefile runs each stage, with the router in place of
-# OpenROAD. Stages are named by the flow's do- targets, which run at once.
+# OpenROAD. Stages are named by the flow's do- targets, which run at once
+# and in the order given, also where the project's make runs tops side by
+# side: each stage reads the one before it.
 LAYOUT_THREADS = 8
 
 # $(call layout,config,work,stages)
-layout = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+layout = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $(1)) WORK_HOME=$(abspath $(2)) \
   OPENROAD_EXE=/usr/local/bin/laypnr NUM_CORES=$(LAYOUT_THREADS) $(3)
 
