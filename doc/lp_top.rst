@@ -112,7 +112,12 @@ window (773.2 to 7,253.2 ns of the ``workload`` run, typical corner):
 Results
 -------
 
-Every figure comes from the recorded sign-off run of commit 3423d80
+Release 5.0 is commit 6280c69. ``make release`` from a clean checkout of
+it signed off the clock-gated top with the release bars (30 checks), after
+the eight released configurations, and passed ``make checks-lp``, the
+proofs and ``make views-lp``; its final database is byte-identical to that
+of the recorded run below. Every figure comes from the recorded sign-off
+run of commit 3423d80
 (``signoff run signoff/qdec_top_lp.toml --record``, SIGNOFF PASS, 29
 checks) and from ``make checks-lp`` on it.
 

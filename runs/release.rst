@@ -1,3 +1,79 @@
+Release 5.0
+===========
+
+Release 5.0 is commit 6280c69. A fresh clone of it, in a new folder with an
+empty build folder, ran ``make release``. It rebuilt the eight released
+configurations as for release 4.0, then the clock-gated derivative
+``qdec_top_lp`` from its patched RTL to GDS around the released tile, and
+signed off all nine with the release bars. It then proved the fast, wide,
+deep and clock-gated final netlists equal to their RTL and the clock-gated
+netlist equal to release 1.2's RTL, ran the project's checks on the seven
+tops and built the hand-off views of the 1.2 top, of the fast grade, of
+the wide top, of the deep top and of the clock-gated top::
+
+  SIGNOFF PASS qdec_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+  SIGNOFF PASS qdec_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  SIGNOFF PASS qdec_top-splits: 31 passed; not applicable: antenna, rebuilt, faults
+  SIGNOFF PASS qdec_top-spine: 31 passed; not applicable: antenna, rebuilt, faults
+  SIGNOFF PASS qdec_tile_fast: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+  SIGNOFF PASS qdec_top_fast: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  SIGNOFF PASS qdec_top_wide: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  SIGNOFF PASS qdec_top_deep: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  SIGNOFF PASS qdec_top_lp: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  views: 41 files, 0 faults
+  views: 41 files, 0 faults
+  views: 41 files, 0 faults
+  views: 41 files, 0 faults
+  views: 41 files, 0 faults
+
+The nine reports carry ``"release": true`` and an empty list of checks not
+run. The record check passed at each level (38, 39, 43, 43, 42, 43, 43, 46
+and 44 items against ``runs/signoff.csv``). The released configurations'
+layouts did not change: the ``2_floorplan.odb``, ``4_cts.odb``,
+``5_1_grt.odb`` and ``6_final.odb`` of the 1.0 top, the fast top, the wide
+top and the deep top are byte-identical to those of the project's working
+build, from which release 4.0's records came, although the floorplan and
+clock spine scripts now take the derivative's settings. The clock-gated
+top's final database is byte-identical to that of its recorded sign-off
+run. ``signoff/pending`` is empty.
+
+The clock-gated top gave the figures of its recorded run: 50.85 mW
+(sequential 1.80 mW, clock 2.19 mW), setup +61.3 ps, hold +7.1 ps (FF),
+release 1.2's outline of 196.398 x 313.47 um, drop 1.07% and 1.14%,
+mutants 29 of 30. ``make checks-lp`` passed: the lockstep run's gate check
+on 144 gates, 0 scan mismatches on 40 chains, all 1,184 clock gates known
+after reset, flat setup +61.3 ps and hold +7.1 ps, no SLVT, 0.88% worst
+drop per tile placement, the spine rule and the floorplan check of the
+final layout. The proofs of its final netlist against its RTL and of its
+netlist against release 1.2's RTL passed. The deep top now reads 29 of 30
+mutants, with ``bench_stall_rows`` 700.
+
+``make release`` ended with exit status 0 after 169.8 minutes on eight
+layout threads, against 156.0 for release 4.0. The clock-gated top's flow,
+sign-off run, checks and views took most of the difference. CI ran beside
+it for 14.5 minutes.
+
+CI
+--
+
+CI (``.ci/run`` in a fresh clone, empty HOME) failed on 6280c69 beside the
+release run: its layouts now run side by side (``make -j4``), and the
+flow's Makefile took the job server and started a tile stage before the
+one it reads had ended. Commit 39d4a9a runs each call of the flow's stages
+in order, which leaves every serial build's commands as they were, and CI
+then passed in 14.5 minutes beside the release run. Release 5.0 changes CI
+in three ways:
+
+- The released top's flow through placement, with its floorplan check,
+  faults and early sign-off, is back.
+- It runs the clock-gated top's lock check and takes it through placement
+  with its floorplan check and faults, its early sign-off and the
+  equivalence proof of its placed netlist.
+- The four tops' layouts run side by side.
+
+Later commits add the CI fix, records and documents. No built result
+depends on them.
+
 Release 4.0
 ===========
 
