@@ -61,7 +61,8 @@ release run: its layouts now run side by side (``make -j4``), and the
 flow's Makefile took the job server and started a tile stage before the
 one it reads had ended. Commit 39d4a9a runs each call of the flow's stages
 in order, which leaves every serial build's commands as they were, and CI
-then passed in 14.5 minutes beside the release run. Release 5.0 changes CI
+then passed in 14.5 minutes beside the release run, and in 9.0 minutes on
+db62d96 with nothing else running. Release 5.0 changes CI
 in three ways:
 
 - The released top's flow through placement, with its floorplan check,
