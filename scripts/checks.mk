@@ -354,3 +354,29 @@ groute-compare:
 	COMPARE_WORK=$(abspath $(GROUTE_WORK)) $(if $(GROUTE_SETTINGS),COMPARE_SETTINGS=$(abspath $(GROUTE_SETTINGS))) \
 	  $(call layout_session,scripts/qdec_groute_compare.tcl,$(GROUTE_WORK)/compare.log)
 	@cat $(GROUTE_WORK)/summary.rpt
+
+# TEST CLOCK SKEW
+
+# Shift-mode hold at FF of the paths between the registers behind the clk
+# pin and those behind the pclk pin, for each delivered top. The tester's
+# clock may put that much skew between the two pins. Each top is read from
+# the netlist and parasitics that its sign-off run judged.
+CROSS_SIGNOFF ?= build/signoff
+CROSS_WORK = build/checks/crossing
+CROSS_TOPS = qdec_top qdec_top_fast qdec_top_wide qdec_top_deep qdec_top_lp
+cross_sdc = constraints/$(if $(filter qdec_top_fast qdec_top_deep,$(1)),$(1),qdec_top)_shift.sdc
+cross_libs = $(if $(filter qdec_top_fast,$(1)),$(FAST_TILE_VIEWS),$(TILE_VIEWS))/qdec_tile_fast.lib \
+  $(if $(filter qdec_top_deep,$(1)),$(DEEP_RAM_LIBS),$(TOP_RAM_LIBS))
+
+.PHONY: crossing-hold $(addprefix crossing-hold-,$(CROSS_TOPS))
+
+$(addprefix crossing-hold-,$(CROSS_TOPS)): crossing-hold-%:
+	rm -rf $(CROSS_WORK)/$* && mkdir -p $(CROSS_WORK)/$*
+	CROSS_WORK=$(CROSS_WORK)/$* PLATFORM_DIR=$(PLATFORM_DIR) CROSS_SDC=$(call cross_sdc,$*) \
+	CROSS_NETLIST=$(CROSS_SIGNOFF)/$*/layout/final.v CROSS_SPEF=$(CROSS_SIGNOFF)/$*/parasitics/FF.spef \
+	CROSS_MACRO_LIBS='$(call cross_libs,$*)' \
+	  sta -no_splash -exit scripts/qdec_crossing_hold.tcl > $(CROSS_WORK)/$*.log 2>&1 \
+	  || { tail -20 $(CROSS_WORK)/$*.log; exit 1; }
+
+crossing-hold: $(addprefix crossing-hold-,$(CROSS_TOPS))
+	@for top in $(CROSS_TOPS); do sed "s/^/$$top /" $(CROSS_WORK)/$$top/result.txt; done
