@@ -6,9 +6,9 @@ can hold ``cor_tready`` low for long. Each tile's pair store has eight
 regions in two ``fakeram7_256x32`` banks, and the close queue keeps the
 released 16-entry register stage in front of a ``fakeram7_64x21`` with a
 head register, 80 entries in all. With every patch streaming full windows,
-72 windows close before ``syn_tready`` stays low, against about 11 in
-release 1.2, and every tile holds eight. Window rules, the correction word,
-throughput and round overhead are unchanged.
+72 windows close before ``syn_tready`` stays low, against 14 in release 1.2
+(its ``WINDOWS`` reads 13), and every tile holds eight. Window rules, the
+correction word, throughput and round overhead are unchanged.
 
 .. image:: images/qdec_top_deep.png
    :width: 300

@@ -39,7 +39,8 @@ wrong, ``moderate`` where a target or a later step would be missed, and
        lost or the rate is false.
      - serious
      - A row's read starts only when the encoder will be free for its mask.
-       A row with k events takes max(2, k) cycles.
+       Without stalls a run of rows takes at most the sum of max(2, k)
+       cycles.
      - case ``r2_backlog``, exactly-once check
    * - R3
      - Two windows of three X events, one giving two words and the other
@@ -242,7 +243,8 @@ wrong, ``moderate`` where a target or a later step would be missed, and
        tiles 4 to 7 hold seven windows, not eight. With a deep enough queue
        full windows stop at 72 (eight done regions and a ninth loaded in
        each tile, the patch FIFO filling with the tenth). The released top
-       stops at about 11, not 16.
+       stops after its port has taken 14 closing rows (11 in the reference
+       model), not 16.
      - serious
      - The queue holds at least 77 entries, derived in the specification:
        the released 16-entry register stage before a fakeram7_64x21, 80 in
@@ -290,8 +292,8 @@ wrong, ``moderate`` where a target or a later step would be missed, and
        counterexample (``en_k`` = 0, ``push`` = 1, ``ptr`` = k). The locked
        bench compares pairs, not cycles, so it cannot see the shift.
      - moderate
-     - Enables as in L2, and the ``lockstep`` run compares every output bit
-       and APB response in every cycle.
+     - Enables as in L2, and the ``lockstep`` run compares the outputs and
+       APB responses in every cycle.
      - the equivalence proof of the derivative's RTL against release 1.2's
        RTL, with gates read as load enables, and run ``lockstep``
    * - L4

@@ -210,9 +210,9 @@ may be asserted and released in any order.
    * - ``rst_n``
      - 16 ``clk`` cycles
      - the whole decoder, the register file and BIST
-     - ``syn_tready`` stays low for the 64-cycle clear of the previous-round
-       memory, and APB transfers served within 8 ``clk`` cycles may end with
-       an error
+     - ``syn_tready`` stays low while the previous-round memory is cleared,
+       and APB transfers served within 8 ``clk`` cycles may end with an
+       error
    * - ``presetn``
      - 4 ``pclk`` cycles
      - the APB port and both halves of its handshake
@@ -332,6 +332,41 @@ not scanned. The test protocol is:
 - The tester drives ``clk`` and ``pclk`` in phase from one 10 ns clock. A load
   of the longest chain takes 680 cycles, 6.8 us.
 
+In test mode ``clk`` and ``pclk`` must reach their pins within X ps of each
+other when ``clk`` is later, and within Y ps when ``pclk`` is later. Sign-off
+times both pins from one clock in shift, so skew between them comes out of
+the hold slack of the APB bridge's crossing registers. X is the worst
+shift-mode hold slack at FF from the ``pclk`` registers to the ``clk``
+registers (the request synchronizer and the transfer words), and Y the worst
+from the ``clk`` registers to the ``pclk`` registers (the acknowledge
+synchronizer and the read data). Both keep the constraints' 8 ps hold
+uncertainty in hand.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top
+     - X, ``clk`` later
+     - Y, ``pclk`` later
+   * - ``qdec_top`` (release 1.2)
+     - 22.7 ps
+     - 23.5 ps
+   * - ``qdec_top_fast``
+     - 28.4 ps
+     - 20.5 ps
+   * - ``qdec_top_wide``
+     - 6.7 ps
+     - 56.2 ps
+   * - ``qdec_top_deep``
+     - 25.3 ps
+     - 26.4 ps
+   * - ``qdec_top_lp``
+     - 18.3 ps
+     - 19.6 ps
+
+The figures are ``make crossing-hold`` on the released sign-off databases
+(``runs/qdec_top_test_skew.rst``).
+
 Shift and capture at 10 ns are timed in the ``shift`` mode, with ``scan_en``
 left free. A shift simulation of the final netlists passes a sequence through
 every chain with no wrong bit (``make checks-spine``, with the chain order
@@ -342,8 +377,9 @@ Memory BIST
 
 The BIST runs March C- on all nine SRAMs at once and is run over APB:
 
-1. Read ``STATUS`` (0x00C) until ``EMPTY`` is 1. Software stops the syndrome
-   stream and lets the correction stream drain first.
+1. Stop the syndrome stream, write 1 to ``CTRL.FLUSH`` (0x004) so that the
+   open windows close, and let the correction stream drain. Then read
+   ``STATUS`` (0x00C) until ``EMPTY`` is 1.
 2. Write 1 to ``BIST_CTRL`` (0x030). The write ends with ``apb_pslverr`` if the
    decoder is not empty or a test is running, and then nothing starts.
 3. Poll ``BIST_STATUS`` (0x034) until ``DONE`` (bit 1) is 1. ``DONE`` rises
@@ -351,8 +387,9 @@ The BIST runs March C- on all nine SRAMs at once and is run over APB:
 4. ``FAIL`` (bit 2) is 1 if any macro failed, and bits 24 to 16 name them
    (bit 16 the previous-round memory, bits 17 to 24 banks 0 to 7).
 
-``syn_tready`` stays low during the test and the 64-cycle clear that follows.
-Decoding then starts as after a core reset, with the registers kept. In the
+``syn_tready`` stays low during the test and the clear that follows, whose
+cycles *Verbena-QDEC interface* gives (Memory BIST). Decoding then starts
+as after a core reset, with the registers kept. In the
 sign-off run's gate simulation of the final netlist, the test read ``DONE``
 2,652 cycles after the start write, including the APB polling
 (``runs/qdec_top_bist.rst``).
@@ -503,8 +540,7 @@ The deep derivative
 ``qdec_top_deep`` is release 1.2's block with a deeper pair store, for a
 chip whose qubit-control block can hold ``cor_tready`` low for long: with
 every patch streaming it lets each tile hold eight windows before
-``syn_tready`` stays low, where release 1.2 stops after about 11 windows in
-all. It is built around the released ``qdec_tile`` at 943 ps. Ports, pin
+``syn_tready`` stays low, where release 1.2 stops after 14 windows in all. It is built around the released ``qdec_tile`` at 943 ps. Ports, pin
 edges and layers, clocks, resets, modes, port budgets and scan are those
 above, and it is placed in place of ``qdec_top``. Its views come from
 ``make views-deep`` into ``build/views_deep``. What differs for the team

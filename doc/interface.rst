@@ -282,11 +282,16 @@ Throughput
 ~~~~~~~~~~
 
 The syndrome port accepts a row at most every two cycles. A row with k
-events holds the encoder for max(2, k) cycles, and the next row's read waits
-for it. ``syn_tready`` also falls while the FIFO of the patch that the next
-event needs is full, while the close queue is full, during a flush, during
-the previous-round memory clear after a reset or BIST, during BIST, and for
-one cycle when a BIST start is refused.
+events holds the encoder for k cycles. A row without events does not use
+the encoder, unless it closes a window that holds events, which takes one
+cycle. The next row is read in the cycle in which the row ahead enters
+the encoder or passes it. Without stalls a run of rows is therefore taken
+in at most the sum of max(2, k) cycles. Each cycle in which the encoder's
+next event waits for a full patch FIFO adds a cycle to the row in the
+encoder, and the rows behind it wait, so ``syn_tready`` stays low once the
+port register holds one. ``syn_tready`` also falls while the close queue is full, during a
+flush, during the previous-round memory clear after a reset or BIST, during
+BIST, and for one cycle when a BIST start is refused.
 
 APB registers
 -------------
@@ -326,8 +331,11 @@ is in reset. A read that ends with an error returns 0.
      - ``STATUS``
      - RO
      - 
-     - [0] ``EMPTY``: the decoder holds no row, event, window or pair.
-       [1] ``CLEARING``: the previous-round memory is being cleared.
+     - [0] ``EMPTY``: the decoder is empty as Memory BIST defines it, so
+       that a BIST start would be accepted. It is 0 during the
+       previous-round memory clear and while a flush is pending.
+       [1] ``CLEARING``: BIST runs or the previous-round memory is being
+       cleared.
        [2] ``FLUSHING``: a flush is pending.
    * - 0x010
      - ``ROWS``
@@ -399,9 +407,18 @@ events which would have paired may each have gone to the boundary.
 
 The register file takes a request in one ``clk`` cycle and answers in the
 next. A read returns the values of the first cycle, and a write acts in the
-second, where a BIST start is also decided. ``STATUS.EMPTY`` and the counters
-follow the datapath a few cycles late. Writes to RO registers end with an
-error. ``CTRL`` with ``FLUSH`` while a
+second, where a BIST start is also decided. Each counter steps two ``clk``
+cycles after its event, so a read served in cycle C counts the events of
+cycles up to C - 2. ``ROWS`` counts at the row's transfer, ``EVENTS`` as the
+encoder hands the event on, and ``PAIRS`` at the word's transfer.
+``DROPPED`` counts as a late row is dropped, at the earliest two cycles
+after its transfer. A window closes as its closing row reaches the encoder,
+at the earliest three cycles after the row's transfer, and ``SPLITS``
+counts then. ``WINDOWS`` counts two cycles later, when the window enters
+the close queue, so a read can show a split in ``SPLITS`` two cycles before
+``WINDOWS`` counts its window. ``STATUS``, ``TILES`` and ``TILE_STAT``
+follow the datapath by at most 4 ``clk`` cycles. Writes to RO registers end
+with an error. ``CTRL`` with ``FLUSH`` while a
 flush is pending is taken as the same flush. Writing ``CTRL`` with both bits
 set does both: the counters clear when the write is served, and the windows
 that the flush closes count after that. Writing ``CTRL`` or ``BIST_CTRL`` with
@@ -433,8 +450,10 @@ ends, ``BIST_STATUS`` shows ``DONE`` and the failing macros, the
 previous-round memory is cleared (64 cycles) and decoding starts as after a
 core reset, with every window state unknown. Registers keep their values. A
 new start clears ``DONE`` and the failing bits. ``DONE`` rises 2,563 cycles
-after the cycle in which the start is accepted, and ``syn_tready`` stays low
-until the 64-cycle clear that follows has finished.
+after the cycle in which the start is accepted, and ``BUSY`` falls when
+``DONE`` rises. The clear that follows shows as ``STATUS.CLEARING``, and a
+start during it ends with an error. A row can first be taken at the 67th
+``clk`` edge after the edge at which ``DONE`` rises.
 
 Resets
 ------
@@ -461,17 +480,25 @@ Both resets are asynchronous and active low, with synchronized release.
      - decoding, the register file and BIST
 
 No port accepts a transfer while the logic behind it is in reset.
-``syn_tready`` is low during a core reset and for the 64-cycle clear that
-follows it, ``cor_tvalid`` is low during a core reset, ``cor_tlast`` is low
+``syn_tready`` and ``cor_tvalid`` are low from the first ``clk`` edge after
+``rst_n`` falls, and a row taken at that edge is lost. ``cor_tlast`` is low
 from the second ``clk`` edge of a core reset until the first correction word
-is offered, and ``apb_pready`` is low while ``presetn`` is low. A transfer that is in flight when its own
-reset falls is lost. An APB transfer that meets a core reset completes with
-``apb_pslverr`` and no effect. A transfer served before the core reset is
+is offered, and ``apb_pready`` is low while ``presetn`` is low. A transfer
+that is in flight when its own reset falls is lost. After the core reset the
+previous-round memory is cleared in 64 cycles, and a row can first be taken
+at the 69th ``clk`` edge after ``rst_n`` rises, counting the first edge
+after the rise as the first. An APB transfer that meets a core reset
+completes with ``apb_pslverr`` and no effect. A transfer served before the core reset is
 asserted ends OKAY, with the data read before the reset. An APB transfer
 whose access phase starts
 within 8 ``clk`` cycles after ``rst_n`` rises may end either way, with its
 effect and no error, or with an error and no effect. A write that is in
-flight when ``presetn`` falls may or may not take effect.
+flight when ``presetn`` falls may or may not take effect. If it does, it
+acts by the second ``clk`` edge after ``presetn`` falls.
+
+Edges are counted here as the RTL takes them. A reset that changes just
+before a ``clk`` edge, within its path's timing bound, can be taken one
+edge later.
 
 Where requests meet
 -------------------
@@ -668,13 +695,17 @@ the stream resumes. The released top, with four regions and a 16-entry
 queue, stops in the same case after its port has taken the closing rows of
 14 windows, and its ``WINDOWS`` reads 13.
 
-Shorter windows stop the stream at the close queue instead, after more
-than 72 windows (80 with windows of 1 to 5 events at ``WIN_ROUNDS`` 1).
-``WINDOWS`` then stays one behind, because the last closing row waits in
-the port's register. Each tile then also holds eight matched windows, and the
-number depends on the window sizes, because windows of up to four pairs
-can leave through the readout's word buffer while ``cor_tready`` is low.
-In every case the queue never overflows and no event is lost.
+Windows of eight events or fewer stop the stream at the patch FIFOs or at
+the close queue, after a number of windows that depends on their sizes.
+Windows of up to four pairs can also leave through the readout's word
+buffer while ``cor_tready`` is low. In runs with windows of 1 to 5 events
+at ``WIN_ROUNDS`` 1 the close queue stopped the stream after the port had
+taken 79 or 80 closing rows, and with one event a window after 84. Windows
+of eight events were stopped by the FIFOs after 72 to 76 closing rows, and
+windows of seven after 76 to 79, by either. ``WINDOWS`` then reads the
+closing rows taken, or one less when the last of them waits in the port's
+register. Each tile then also holds eight matched windows. In every case
+the queue never overflows and no event is lost.
 
 A core reset and a BIST run empty the close queue and every region, as in
 the released top. The queue memory's contents are not cleared, since
@@ -697,10 +728,12 @@ Clock-gated derivative (release 5.0)
 
 ``qdec_top_lp`` gates the clocks of release 1.2's register groups to save
 power, and has release 1.2's ports, pins, register map and rules exactly.
-Every output bit, every APB response, ``PREADY`` and ``PSLVERR`` included,
-and every counter is what release 1.2 gives for the same stimulus in the
-same cycle, from the first cycle after both resets. ``ID`` reads as in
-release 1.2, since software has nothing to tell apart.
+Every output bit that release 1.2 defines (``cor_tdata`` while
+``cor_tvalid`` is high, ``apb_prdata`` while ``apb_pready`` is high, and
+every control output), every APB response, ``PREADY`` and ``PSLVERR``
+included, and every counter is what release 1.2 gives for the same stimulus
+in the same cycle, from the first cycle after both resets. ``ID`` reads as
+in release 1.2, since software has nothing to tell apart.
 
 Scan is unchanged at the ports. In ``shift`` and whenever ``test_mode`` is
 high, every clock gate is held open, so that each register shifts and

@@ -25,8 +25,9 @@ it through the top:
   cycles. The XOR of the two rows goes to a priority encoder, which hands on
   one event per cycle, lowest bit first.
 - A row's read starts only when the encoder will be free for its mask. Until
-  then the row waits in the port register with ``syn_tready`` low, so a row of
-  k events takes max(2, k) cycles and no mask is ever overwritten.
+  then the row waits in the port register with ``syn_tready`` low, so no mask
+  is ever overwritten. The row rate that follows is given in the interface
+  (Throughput).
 - The extractor also keeps the window state of every patch and applies the
   window rules before the row's memory write, so a late row is dropped
   without touching the memory. Because a slot overflow moves the base inside
@@ -62,12 +63,16 @@ Throughput
 
 At ``WIN_ROUNDS`` = 15 each patch sends 15 x 8 = 120 rows per window, so the
 eight patches take 960 rows, or 1,920 cycles at the port's rate, per window
-period. A full window of r rounds holds a tile for 64 + r x 132 cycles (load
-plus rounds, at ``SLOTS`` = 64). The tiles therefore keep pace with a
-saturated stream up to (1,920 - 64) / 132 = 14 rounds a window. The patch
-FIFOs absorb an occasional longer window, and beyond that the stream stalls.
-The directed cases reach 9 rounds with rows of 28 events, and sparse random
-windows take 1 to 3.
+period. A window's events load into its tile as they arrive. After the
+close a window that needs r rounds is matched in r x 132 + 1 cycles (132 a
+round at ``SLOTS`` = 64, and a final check), and the patch's next window
+can load 8 + r x 132 cycles after the distributor has sent the close.
+Meanwhile the next window's events of that patch wait in its FIFO, which
+holds eight items, and a ninth stops the stream until the tile can load
+again. The tiles therefore keep pace with a saturated stream only while no
+patch brings more than eight events of its next window before its tile has
+finished. The directed cases reach 9 rounds with rows of 28 events, and
+sparse random windows take 1 to 3.
 
 Matcher tile
 ------------
@@ -726,7 +731,8 @@ Deep derivative (release 4.0)
 Release 4.0 adds ``qdec_top_deep`` for a decoder chip whose qubit-control
 block can hold ``cor_tready`` low for a long time. With every patch
 streaming and the correction stream stalled, the released top stops taking
-rows after 11 to 13 closed windows, although its regions would hold 32.
+rows after its port has taken the closing rows of 14 windows (``WINDOWS``
+reads 13), although its regions would hold 32.
 The derivative lets every tile hold eight windows in that case. Its
 function is release 1.2's with two changes: each tile's pair store has
 eight regions in two banks, and the close queue holds 80 descriptors, most
@@ -845,17 +851,20 @@ first sum of the released stage and a macro that reaches 77. In general
 the depth is tiles x (regions + 1) - 2 + 7 for windows longer than the
 patch FIFO (eight items).
 
-Shorter windows let more windows close in the FIFO, and then the queue's
-room stops the stream. At 80 entries the room falls when the 74th entry
-arrives, with 76 windows closed. That is still more than 72, so every tile
-holds its eight regions whatever the window size. Windows of four pairs or
-fewer also leave the readout while the stream is stalled, because the word
-buffer and the output register take five pairs, so a few more close.
+Shorter windows let more windows close in the FIFO, and in the model the
+queue's room then stops the stream. At 80 entries the room falls when the
+74th entry arrives, with 76 windows closed. That is still more than 72, so
+every tile holds its eight regions whatever the window size. In the block,
+windows of seven or eight events can still stop the stream at the patch
+FIFOs, and the interface gives the figures of both cases (Stall capacity).
+Windows of four pairs or fewer also leave the readout while the stream is
+stalled, because the word buffer and the output register take five pairs, so
+a few more close.
 
-The same count gives the other two figures. The released top has no head
-register and a 16-entry queue, so its room falls at 16 - 7 + 1 = 10
-entries, with 11 windows closed, where its regions and tiles could take
-8 x (4 + 1) = 40. A 64-entry queue with a head register would stop at
+The same count gives the model's other two figures. The released top has no
+head register and a 16-entry queue, so in the model its room falls at
+16 - 7 + 1 = 10 entries, with 11 windows closed, where its regions and tiles
+could take 8 x (4 + 1) = 40. A 64-entry queue with a head register would stop at
 64 - 7 + 1 = 58 entries and 60 windows, with tiles 0 to 3 holding eight
 windows and tiles 4 to 7 holding seven.
 
@@ -881,16 +890,17 @@ with its room set for 64 entries, and both fail it as they must. In every
 run the correction stream that followed equalled the model's, and the
 queue's assertion held.
 
-In the RTL the room is registered. Rows are read every second cycle at
-most, and the room counts a row's first push from the sixth cycle after
-its read and a second push from the seventh, so the next two rows are read
-without it. In patch order the closing rows follow each
-other, so rows read before the room falls still close their windows, and a
-queue that stops by its room takes two or three windows more than the
-model. The last of those rows then waits in the port's register, and
-``WINDOWS`` stays one behind for as long as the stall lasts. Short windows
-add those that leave through the word buffer. Where the patch FIFO stops
-the stream, the figure is exact, and it is the one that the sign-off goal
+In the RTL the room is registered. Rows are read every second cycle at most,
+and the room counts a row's first push from the sixth cycle after its read
+and a second push from the seventh, so the next two rows are read without
+it. In patch order the closing rows follow each other, so rows read before
+the room falls still close their windows, and a queue that stops by its room
+takes two or three windows more than the model. The port's register then
+holds one more row. When that row closes a window, ``WINDOWS`` stays one
+behind for as long as the stall lasts, and when it closes nothing,
+``WINDOWS`` counts every closing row taken. Short windows add those that
+leave through the word buffer. Where the patch FIFO stops the stream, the
+figure is exact, and it is the one that the sign-off goal
 ``bench_stall_windows`` (at least 64) reads.
 
 The run's third phase sends one event a window at ``WIN_ROUNDS`` 1, so
@@ -1029,16 +1039,15 @@ as a register that changes. The derivative gives every group of registers
 that loads under one condition a clock gate, which opens only in the cycles
 in which release 1.2's registers take a new value.
 
-The function is release 1.2's cycle for cycle. Every output bit, every APB
-response and every counter is what release 1.2 gives for the same stimulus
-in the same cycle, and ``ID`` reads as in release 1.2. Ports, pins,
-outline, floorplan, grid, clocks, modes and budgets are release 1.2's. The
-tile is the released hard macro, and the SRAMs and the clock spine keep
-their clocks. The RTL is release 1.2's (the frozen sources with the 1.1
-patches) with ``eco/lp_rtl.patch`` on top. The patch changes the FIFO, the
-distributor, the readout, the collector, the extractor and its event
-encoder, the register file, the BIST controller, the APB bridge and the
-top, and the top's synthesis reads ``qdec_clock_gate`` as well.
+The function is release 1.2's cycle for cycle, at every output bit that
+release 1.2 defines, as the interface states it (Clock-gated derivative).
+Ports, pins, outline, floorplan, grid, clocks, modes and budgets are release
+1.2's. The tile is the released hard macro, and the SRAMs and the clock
+spine keep their clocks. The RTL is release 1.2's (the frozen sources with
+the 1.1 patches) with ``eco/lp_rtl.patch`` on top. The patch changes the
+FIFO, the distributor, the readout, the collector, the extractor and its
+event encoder, the register file, the BIST controller, the APB bridge and
+the top, and the top's synthesis reads ``qdec_clock_gate`` as well.
 
 Gating
 ~~~~~~
